@@ -1,0 +1,553 @@
+Interface
+=========
+
+Banister-UACR is seen from outside through five interfaces: the transmit
+port, the frame port, the DAC output, the register ring and the test pins.
+This chapter gives everything that can be observed at them, at the level of
+clock edges, so that a testbench can be written from it alone.
+The arithmetic behind the output values is given in the chapter Function of
+the specification.
+
+Cycles are counted on ``clk``.
+"Edge e" is the rising edge that starts cycle e.
+A register that is loaded "at the end of cycle c" shows its new value from
+edge c+1.
+An input is "sampled at edge e" when the register behind it takes the value
+that the input had during cycle e-1.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 10 58
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 126.72 MHz (264 times the sample rate)
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asserted asynchronously
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 20 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     -
+     - ring reset, active low, asserted asynchronously
+   * - ``tx_valid``
+     - in
+     - 1
+     - clk
+     - transmit sample offered
+   * - ``tx_ready``
+     - out
+     - 1
+     - clk
+     - transmit sample accepted when both are high at an edge
+   * - ``tx_data``
+     - in
+     - 32
+     - clk
+     - I in [15:0], Q in [31:16], two's complement
+   * - ``frame_valid``
+     - in
+     - 1
+     - clk
+     - frame word offered
+   * - ``frame_ready``
+     - out
+     - 1
+     - clk
+     - frame word accepted when both are high at an edge
+   * - ``frame_data``
+     - in
+     - 64
+     - clk
+     - gain and slope of one tap (see Frame port)
+   * - ``frame_last``
+     - in
+     - 1
+     - clk
+     - marks the last word of a frame
+   * - ``dac_data``
+     - out
+     - 128
+     - clk
+     - channel c in [32c+31:32c], I in the low half, Q in the high half
+   * - ``dac_strobe``
+     - out
+     - 1
+     - clk
+     - high for one cycle when ``dac_data`` holds a new output set
+   * - ``ring_in``
+     - in
+     - 8
+     - ring_clk
+     - ring bytes from the upstream node
+   * - ``ring_out``
+     - out
+     - 8
+     - ring_clk
+     - ring bytes to the downstream node
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 0 in functional operation; 1 bypasses both reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 9
+     -
+     - scan chain inputs, chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 9
+     -
+     - scan chain outputs, low while ``scan_en`` is low
+
+Every input except the clocks and resets is registered at the block edge, and
+every output comes straight from a register.
+
+The period
+----------
+
+A free-running phase counter divides time into periods of exactly 264
+cycles, one for each output set.
+Phase 0 of period 0 is the first cycle after the fill that follows a core
+reset (see Resets), and it is also the first cycle in which ``tx_ready`` and
+``frame_ready`` are high.
+Period m therefore starts at cycle F + 264m, where F is that first cycle.
+The phases at which the units act are fixed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - phase
+     - event in period m
+   * - 0 to 255
+     - tap window: every lane reads one gain and one history word per cycle
+       for output set m
+   * - 7
+     - ``dac_strobe`` is high, and ``dac_data`` holds output set m-1 (from
+       edge 7 until edge 7 of the next period)
+   * - 8 to 39
+     - Farrow pass: the tracker reads the pointer of Farrow slot j at
+       phase 8+j
+   * - 10
+     - write slot: the held transmit sample, or zero, is written into the
+       delay line as sample m
+   * - 128 to 259
+     - tracker update pass: the pointers, rates and steps of period m+1 are
+       computed and stored
+   * - 256 to 263
+     - frame-write slots of the gain memories
+   * - 263
+     - frame boundary decision for the next output set
+
+The first strobe after a reset carries output set 0, at phase 7 of period 1.
+Every later strobe follows the previous one by exactly 264 cycles, and
+``dac_data`` is zero until that first strobe.
+
+Transmit port
+-------------
+
+The writer holds at most one sample.
+``tx_ready`` is a register.
+At an edge where ``tx_valid`` and ``tx_ready`` are both high, the sample is
+taken into the holding register and ``tx_ready`` falls at that same edge
+(edge 11 included), so a
+source that keeps ``tx_valid`` high never has a second sample taken before the
+first has left.
+In the write slot (phase 10) the held sample is passed to the delay line and
+``tx_ready`` rises again at the end of that cycle (it is high from edge 11).
+If nothing is held in the write slot, zero is written in its place, the
+sticky status bit ``TX_UNDERRUN`` is set and ``UNDERRUN_COUNT`` counts up.
+
+A sample taken at an edge from edge 11 of period m-1 up to and including
+edge 10 of period m is written as sample m.
+Sample m is first read by the Farrow pass of period m, and so first
+contributes to output set m.
+
+Latency
+~~~~~~~
+
+The latency of a sample is the number of edges from the edge at which it is
+taken to the first edge at which ``dac_strobe`` is high with an output set
+that contains it.
+An output set contains a sample when the sample's Farrow weight is not zero in
+some path whose gain is not zero.
+With a path at the minimum distance of 2 and a non-zero fraction (see
+Function, tracker), sample m contributes to output set m, whose strobe is at
+phase 7 of period m+1.
+The strobe of set m is edge 264m + 271 counted from the start of period 0,
+so a sample taken at edge 11 + k of period m-1 (k = 0 to 263) has a latency
+of 524 - k edges, that is
+
+* at most 524 cycles, for a sample taken at edge 11 of the previous period,
+  when ``tx_ready`` was high in the write slot and the slot was missed, and
+* at least 261 cycles, for a sample taken at edge 10 of its own period.
+
+Because the customer calibrates the latency out, this figure is part of the
+specification and every change to it is a change of the interface.
+The specification's limit is 552 cycles.
+
+Frame port
+----------
+
+A frame holds the gains of the next impulse-response frame for every tap of
+every path, LANES x 256 words in all (1,024 at LANES = 4).
+Word w of a frame belongs to lane w mod LANES at in-lane address
+a = w div LANES, where a = 32q + k for path q of the lane (0 to 7) and tap k
+(0 to 31).
+The global path number is p = 8 x lane + q.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``frame_data``
+     - field
+   * - [15:0]
+     - gain, I (signed)
+   * - [31:16]
+     - gain, Q (signed)
+   * - [47:32]
+     - slope, I (signed)
+   * - [63:48]
+     - slope, Q (signed)
+
+``frame_last`` must be high on word LANES x 256 - 1 and only there.
+The loader collects the words in a 16-word FIFO and writes them into the idle
+half of every lane's gain memory in the frame-write slots, one group of
+LANES words (addresses a in every lane) in each slot that has a whole group
+waiting.
+With ``frame_valid`` held high, four groups are written in every period, so a
+frame at LANES = 4 is complete 64 periods after its first word.
+
+A frame is complete when its last group has been written with ``frame_last``
+on its last word.
+After a complete frame, ``frame_ready`` stays low until the frame has been
+swapped in, because the idle half is then full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - case
+     - outcome
+   * - ``frame_last`` before the last word
+     - ``FRAME_SHORT`` is set, the partial frame is dropped, and the next
+       word starts a new frame at word 0
+   * - no ``frame_last`` on the last word
+     - ``FRAME_LONG`` is set, the frame is dropped, and words are discarded up
+       to and including the next word with ``frame_last``; the word after it
+       starts a new frame
+   * - no complete frame at a frame boundary
+     - ``FRAME_LATE`` is set, and the active frame stays in use with its gains
+       held at their last values (see Function, lane) until a complete frame
+       is swapped in at a later boundary
+
+Frame boundary
+~~~~~~~~~~~~~~
+
+Each output set m has a frame half A(m) and an index f(m) within the frame.
+At the end of phase 263 of period m the sequencer decides for set m+1.
+If f(m) is less than FRAME_LEN - 1, f(m+1) = f(m) + 1.
+Otherwise, if the idle half holds a complete frame, every lane swaps halves
+together and f(m+1) = 0, and FRAME_COUNT counts up.
+Otherwise f(m+1) = f(m) and ``FRAME_LATE`` is set.
+A frame whose last group is written in a frame-write slot up to phase 262 of
+period m is swapped in for set m+1 when f(m) has reached FRAME_LEN - 1.
+A last group written at phase 263 counts from the next boundary.
+After a reset A = 0, f = 0, both halves are zero, and the first frame is loaded
+into half 1.
+
+DAC output
+----------
+
+``dac_data`` and ``dac_strobe`` come straight from registers placed at their
+pins.
+Channel c occupies ``dac_data[32c+31:32c]``, with I in the low 16 bits and Q in
+the high 16 bits.
+The pins lie on the two inner edges of the L-shaped outline, which face the
+DAC interface in the notch.
+Their order is fixed by the DAC interface.
+Positions are measured from the notch's inner corner, along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - edge
+     - pins, in order
+     - position from the inner corner
+   * - notch south edge (the southeast arm's north side), running east
+     - ``dac_strobe``, then ``dac_data[0]`` to ``dac_data[63]``
+     - ``dac_strobe`` at 20.16 um, ``dac_data[k]`` at 20.16 + 5.28(k+1) um
+       (Metal2)
+   * - notch west edge (the northwest arm's east side), running north
+     - ``dac_data[64]`` to ``dac_data[127]``
+     - ``dac_data[64+k]`` at 20.16 + 5.04(k+1) um (Metal3)
+
+The last pin on each edge lies 358.08 um (south) and 342.72 um (west) from
+the corner.
+
+Register ring
+-------------
+
+The ring is a byte-wide daisy chain on ``ring_clk``.
+Between packets it carries idle bytes (0x00).
+A packet is six bytes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - byte
+     - contents
+   * - 0
+     - header: bit 7 = 1 (start), bit 6 = response, bit 5 = write,
+       bits 4 to 0 = node address
+   * - 1
+     - request: register address; response: status
+   * - 2 to 5
+     - data, least significant byte first
+
+The block's node address is the parameter ``RING_NODE`` (default 1).
+A request (bit 6 low) with the block's node address is taken off the ring:
+idle bytes leave in its place, and the block answers it with one response
+packet carrying the same write bit and node address.
+Every other packet, and the block's own responses, pass downstream unchanged.
+Status 0x00 means done; a read response then carries the register value, and
+a write response carries zero.
+Status 0x01 means that the core was in reset or met a reset, and the request
+was not carried out after that reset.
+A request for the block that arrives while an earlier one has not been
+answered is taken off the ring and dropped without a response, so the host
+must wait for each response.
+
+Forwarded bytes leave ``ring_out`` three ``ring_clk`` cycles after they enter
+``ring_in``.
+A response is inserted only between packets.
+Bytes that arrive while it is being sent wait in a six-byte buffer, and idle
+bytes that arrive while the buffer holds bytes are dropped, so the delay that a
+response adds is absorbed by later idle bytes.
+A write request is carried out in the core within one ``ring_clk`` cycle and
+six ``clk`` cycles after its last byte enters ``ring_in``, unless the core is
+busy with the earlier commit (see PATH_COMMIT) or in reset.
+
+Registers
+---------
+
+All registers are 32 bits wide, in the core clock domain.
+Reads of unlisted addresses return zero with status done, and writes to them
+are ignored.
+W1C bits are cleared by writing 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 8 16 48
+
+   * - address
+     - name
+     - access
+     - reset value
+     - contents
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5541_4352
+     - block identifier
+   * - 0x01
+     - ``SCALE``
+     - RW
+     - 15
+     - [4:0] right shift of the channel sums (see Function, combiner)
+   * - 0x02
+     - ``FRAME_LEN``
+     - RW
+     - 480
+     - [15:0] output sets per frame; 0 acts as 1
+   * - 0x03
+     - ``CHANNEL_MAP_LO``
+     - RW
+     - 0xE4E4_E4E4
+     - channel of path p in bits [2p+1:2p], paths 0 to 15
+   * - 0x04
+     - ``CHANNEL_MAP_HI``
+     - RW
+     - 0xE4E4_E4E4
+     - channel of path 16+p in bits [2p+1:2p]
+   * - 0x08
+     - ``PATH_SEL``
+     - RW
+     - 0
+     - [4:0] path that ``PATH_COMMIT`` loads
+   * - 0x09
+     - ``PATH_DELAY``
+     - RW
+     - 0x0040_0000
+     - delay, unsigned 11.21 samples
+   * - 0x0A
+     - ``PATH_RATE``
+     - RW
+     - 0x4000_0000
+     - rate, unsigned 2.30 input samples per output sample
+   * - 0x0B
+     - ``PATH_STEP``
+     - RW
+     - 0
+     - rate step per output set, signed, in rate units
+   * - 0x0C
+     - ``PATH_COMMIT``
+     - WO
+     - 0
+     - bit 0 loads the delay, bit 1 the rate, bit 2 the step of path
+       ``PATH_SEL``; reads 0
+   * - 0x10
+     - ``STATUS``
+     - W1C, RO
+     - 0
+     - [0] ``TX_UNDERRUN``, [1] ``FRAME_SHORT``, [2] ``FRAME_LONG``,
+       [3] ``FRAME_LATE`` (sticky, W1C); [8] commit pending (RO)
+   * - 0x11
+     - ``UNDERRUN_COUNT``
+     - RO
+     - 0
+     - [15:0] write slots filled with zero, saturating; any write clears it
+   * - 0x12
+     - ``DELAY_LIMIT``
+     - W1C
+     - 0
+     - bit p: path p's delay was held at a limit
+   * - 0x13
+     - ``RATE_LIMIT``
+     - W1C
+     - 0
+     - bit p: path p's rate was held at a limit
+   * - 0x14
+     - ``SET_COUNT``
+     - RO
+     - 0
+     - number of the output set whose tap window is running (m), modulo 2^32
+   * - 0x15
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - [15:0] frames swapped in since reset, modulo 2^16
+
+``SCALE`` and the channel map are sampled at phase 0 of period m for output
+set m.
+A write of ``PATH_COMMIT`` with a non-zero value arms a load of the selected
+fields from ``PATH_SEL``, ``PATH_DELAY``, ``PATH_RATE`` and ``PATH_STEP`` as
+they are at that write.
+The tracker takes an armed load at the start of its next update pass (phase
+128) and applies it when the pass reaches the path, so a commit written before
+phase 128 of period m takes effect from output set m+1, and one written later
+from output set m+2.
+While a load is armed or being applied, ``STATUS[8]`` is high and a further
+write of ``PATH_COMMIT`` is not acknowledged until the load has been applied,
+so no commit is lost.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - resource
+     - outcome
+   * - delay-line bank: write slot and Farrow reads
+     - the write slot (phase 10) comes before every Farrow read of the period
+       (phases 11 to 42), so sample m is visible to the Farrow pass of
+       period m; they never use a bank in the same cycle
+   * - history memory: Farrow writes and lane reads
+     - writes use port A and reads port B; the newest word of a path is
+       written at least one cycle before the lane reads it as tap 0, and the
+       oldest is read before the next period overwrites it
+   * - gain memory: frame writes and tap reads
+     - frame writes use only phases 256 to 263 and only the idle half; reads
+       use phases 0 to 255 and the active half
+   * - tracker memory: Farrow reads, update pass and commits
+     - the Farrow pass (phases 8 to 39) and the update pass (128 to 259) never
+       overlap; a commit is applied inside the update pass
+   * - register file: ring write and status update in one cycle
+     - a sticky bit that is set by hardware in the same cycle as a W1C write
+       clears it stays set; a counter that counts in the cycle of its clearing
+       write reads 1 afterwards
+   * - mailbox: ring request and core reset
+     - see Resets; a request is carried out at most once and never after a
+       core reset that it met
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer.
+In ``test_mode`` the synchronizers are bypassed and the pins drive the resets
+directly.
+
+Core reset
+~~~~~~~~~~
+
+While ``rst_n`` is low, ``tx_ready``, ``frame_ready``, ``dac_strobe`` and
+``dac_data`` are low, and every register takes its reset value.
+After release, a fill pass writes zero into every delay-line bank, both halves
+of every gain memory and every history, and sets every path to a delay of
+2.0 samples, rate 1.0 and step 0.
+It ends at most 600 cycles after ``rst_n`` rises, and period 0 starts in the
+next cycle with ``tx_ready`` and ``frame_ready`` high.
+A core reset therefore clears paths, frames, status and configuration, and the
+host loads them again.
+The ring keeps working: a request that reaches the core while it is in reset,
+filling, or within the reset's own hold time is answered with status 0x01.
+The core-reset status that the ring side sees stays asserted until the fill
+ends, which is longer than three ring periods.
+
+Ring reset
+~~~~~~~~~~
+
+While ``ring_rst_n`` is low, ``ring_out`` is zero and no packet is forwarded
+or answered.
+A request that was pending is dropped without a response.
+A write that the core had already taken is completed in the core, and the
+core's side of the mailbox returns to idle once it has seen the request
+fall.
+The core keeps running, and the output sets are not disturbed.
+
+Mailbox after a reset
+~~~~~~~~~~~~~~~~~~~~~
+
+The request crosses from the ring side as a held bundle with a two-flop
+synchronized request flag, and the response returns as a held word with a
+synchronized acknowledge.
+The bundle and the response word have no reset, so a reset of one side never
+changes what the other side is reading.
+The core copies the bundle when it first sees the request.
+After a core reset the core's request synchronizer starts at 1, and the core
+serves nothing until it has seen the request low, so a request that was
+pending when the reset hit is never carried out after it.
+After a ring reset the ring's acknowledge and core-status synchronizers start
+at 1, and the ring side starts no request until it has seen the acknowledge
+low.
+The ring side ends a pending request with status 0x01 as soon as it sees the
+core-reset status, drops the request, and waits for the acknowledge to fall.
