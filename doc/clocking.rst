@@ -1,0 +1,159 @@
+Clocks, resets and timing
+=========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func mode
+     - shift mode
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - ``clk``
+     - 7.891 ns (126.72 MHz)
+     - 40 ns
+     - 240 ps
+     - 50 ps
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 50 ns (20 MHz)
+     - 40 ns
+     - 1 ns
+     - 50 ps
+
+The core clock is exactly 264 times the 480 kS/s sample rate, so one output
+set leaves every 264 cycles and no rate adaptation is needed.
+The two clocks are asynchronous.
+The only crossing is the register mailbox: the ring side passes a held
+request bundle and a request flag, and the core returns a held response word,
+an acknowledge flag and the core-busy flag.
+Each flag passes through a two-flop synchronizer.
+Every path of the crossing is bounded by a maximum delay of one core period,
+counted without clock latency, and has no hold check, because the held
+bundle is stable for at least two cycles of the receiving clock before the
+synchronized flag that qualifies it.
+
+Timing budget at the slow corner
+--------------------------------
+
+The slow corner is 1.08 V and 125 C, with 5% on-chip variation on cells and
+nets, early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - period
+     - 7.891
+   * - setup uncertainty
+     - -0.240
+   * - derate on about 7 ns of launch path and clock
+     - -0.35
+   * - register clock-to-output and setup
+     - -0.55
+   * - left for logic and wire between registers
+     - about 6.7
+
+A 512-word IHP macro takes 6.42 to 6.66 ns from its clock to read data at the
+slow corner, and 6.74 ns or more once derated.
+Read data therefore go straight into the wrapper's capture register, and the
+macro clock pins are to arrive 0.3 to 0.5 ns ahead of the registers around
+them, which leaves about 1 ns of slack.
+The 64-word and 256-word macros take 5.15 to 5.56 ns.
+The macro inputs need up to 0.85 ns of hold at the slow corner, which the
+early macro clock covers in part and hold repair covers in full.
+Every macro input is driven by the wrapper's input register, placed next to
+the macro.
+
+Each 16 x 16 multiplier is split into two stages, partial products and the
+carry-propagate add.
+Long wires (the Farrow's history writes, the frame writes and the lane
+results, up to about 2 mm) are registered when they leave their unit and
+again when they arrive; the schedule counts these cycles.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - input delay
+     - output delay
+     - left inside the block
+   * - transmit
+     - ``clk``
+     - 3.9 ns
+     - 3.9 ns
+     - about 3.7 ns in, 3.7 ns out
+   * - frame
+     - ``clk``
+     - 3.5 ns
+     - 3.5 ns
+     - about 4.1 ns in, 4.1 ns out
+   * - DAC output
+     - ``clk``
+     - 
+     - 2.8 ns
+     - about 4.8 ns from register to pin
+   * - ring
+     - ``ring_clk``
+     - 20 ns
+     - 20 ns
+     - about 29 ns
+
+The delays count from the mean clock arrival at the block's registers, so
+clock insertion delay does not eat into them.
+``rst_n`` and ``ring_rst_n`` are asynchronous inputs into the reset
+synchronizers and are bounded like the mailbox crossing.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
+a two-flop reset synchronizer in their own domain.
+In ``test_mode`` both synchronizers are bypassed.
+A reset of one domain alone leaves the other working, as the chapter
+Interface describes.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - 7.891 ns and 50 ns
+   * - shift
+     - 1
+     - 1
+     - both 40 ns
+
+Scan flops replace every flop after the floorplan, and the chains are
+stitched by placement after the first global placement.
+There are eight chains on ``clk`` and one on ``ring_clk``, one clock domain to
+a chain, and no chain ends on the first stage of a synchronizer.
+Clock gates take ``scan_en`` as their test enable, so every gated register
+shifts.
+
+Clock tree
+----------
+
+The core clock feeds every register of the core domain and the 13 macros.
+The tree is built with clusters of at most eight sinks (the kit's fanout
+limit), and the macro clock pins are then given the early arrival above.
+Clock gates sit on the Farrow, the tracker update and the lane accumulators,
+whose registers are idle for most of the period.

@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it and worked concrete cases through it.
+A second review of the plan found the cases D1 to D4.
+Each row below is a fault that the case showed, the change that followed and
+the test or run that covers it.
+Rows marked "found in the specification" came up while the schedule and the
+mailbox were written down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A sample taken one cycle before the write slot's bank edge waited 265
+       cycles, and with 288 cycles from slot to strobe the worst case was 553,
+       over the limit of 552.
+     - medium
+     - The writer's holding register is the only buffer, the write slot is
+       followed at once by the Farrow pass, and the tap window starts before
+       it. The worst case is 524 cycles (chapter Interface, Latency).
+     - bench run ``latency``: arrival phase swept over all 264 cycles,
+       ``FIGURE latency_cycles``
+   * - R2
+     - At mu = 0.5 the cubic weights sum to 1.25 in magnitude, so
+       alternating full-scale input gives 40,959, which wrapped to -24,577 in
+       a 16-bit history word.
+     - medium
+     - The Farrow rounds and saturates each component to 16 bits, in the RTL
+       and the model alike.
+     - bench run ``farrow``: full-scale alternating input at mu = 0.5
+   * - R3
+     - A 20 ns core reset during a ring write was missed by the ring side's
+       synchronizer about 28% of the time, and the core then wrote the
+       register again after the reset.
+     - high
+     - The core-reset status is held until the fill ends (over 512 cycles);
+       the core serves nothing after a reset until it has seen the request
+       low; the ring side ends a pending request with status 0x01 when it
+       sees the status.
+     - bench run ``mailbox_reset``: ``rst_n`` pulses of 10, 40, 80 and
+       200 ns in each phase of the handshake
+   * - R4
+     - No memory had a known state after power-up or after a core reset, so
+       gate-level simulation gave X and the two kits' dies could differ; a
+       core reset alone also left stale pointers.
+     - high
+     - A fill pass after every core reset zeroes the delay line, both gain
+       halves and every history, and sets every path to delay 2.0, rate 1.0
+       and step 0, before ``tx_ready`` and ``frame_ready`` rise.
+     - bench run ``core_reset`` (mid-traffic, mid-frame-load, access in the
+       first allowed cycle); gate-level simulation from random and all-ones
+       starts
+   * - R5
+     - A path at rate 0.98 from delay 2 reached the end of the delay line
+       after 0.213 s, and a non-zero step drove the rate past 2% without
+       bound.
+     - medium
+     - The update pass keeps the distance within 2 to 2,046 by advancing the
+       pointer by exactly one sample at a limit, saturates the rate at
+       0.98 and 1.02, and sets sticky status bits.
+     - bench run ``tracker_limits``
+   * - R6
+     - Two stacked lane sandwiches in a 1,282 um quarter left bands of about
+       232 um, too small for the lane's cells once routed.
+     - high
+     - Each lane's placement region covers its whole height across the full
+       arm width, band and strip together.
+     - first placement at full size, per-lane density (runs/)
+   * - R7
+     - In the southeast arm a channel on the notch side was cut off from the
+       lanes' bands by the macros, which block Metal1 to Metal4.
+     - medium
+     - The southeast arm's macros sit against its east edge, and the strip on
+       its west side carries the traffic and the DAC registers of channels
+       0 and 1.
+     - first placement and global route; ``scripts/check_floorplan.py``
+   * - R8
+     - The 833 um bank cluster and the 784 um tracker memory did not fit side
+       by side in a 1,282 um quarter.
+     - medium
+     - The tracker memory sits above the upper bank pair, and its pointer
+       register reaches the bank address registers in one cycle.
+     - placed timing of the pointer-to-bank-address paths (runs/)
+   * - D1
+     - At the plan's minimum delay of 2.0 the newest sample had zero Farrow
+       weight, so no output set contained it in its own period and the true
+       latency was one period over the limit.
+     - high
+     - The tracker limits the integer distance to 2 to 2,046 with any
+       fraction, so delays go down to 1 + 2^-21; an output set contains a
+       sample when its weight is not zero.
+     - bench run ``latency`` at delay 1.5
+   * - D2
+     - With a registered input stage and a separate one-entry buffer, a
+       source that held ``tx_valid`` high had a second sample taken, which
+       either waited a second period (811 cycles) or was lost.
+     - medium
+     - The holding register is the only buffer; ``tx_ready`` falls at the
+       accepting edge and rises when the held sample leaves in the write
+       slot.
+     - bench run ``tx_flow`` with ``tx_valid`` held high
+   * - D3
+     - The core's request synchronizer, cleared to 0 by a core reset, showed
+       a false low request, so the core served a pending request again after
+       the reset.
+     - high
+     - The core's request synchronizer starts at 1 after a reset.
+     - bench run ``mailbox_reset``
+   * - D4
+     - A reset of one side cleared the mailbox payload bit by bit while the
+       other side was reading it.
+     - medium
+     - The request bundle and response word have no reset, and the core
+       copies the bundle when it first sees the request.
+     - bench run ``ring_reset`` (ring reset while the core takes a write);
+       RTL simulation clears all bits at once, so the skew itself is not
+       simulated
+   * - S1
+     - Found in the specification: after a ring reset, a ring-side
+       acknowledge synchronizer cleared to 0 would let the ring start a new
+       request while the core still held the old acknowledge, and take that
+       acknowledge as the new response.
+     - high
+     - The ring's acknowledge and core-status synchronizers start at 1, and
+       the ring starts no request until it has seen the acknowledge low.
+     - bench run ``ring_reset``
