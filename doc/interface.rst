@@ -340,19 +340,26 @@ Status 0x00 means done; a read response then carries the register value, and
 a write response carries zero.
 Status 0x01 means that the core was in reset or met a reset, and the request
 was not carried out after that reset.
-A request for the block that arrives while an earlier one has not been
-answered is taken off the ring and dropped without a response, so the host
-must wait for each response.
+Status 0x01 responses carry zero data.
+A request is pending from its header until the last byte of its response has
+left, and a request for the block that arrives while one is pending is taken
+off the ring and dropped without a response, so the host must wait for each
+response.
 
 Forwarded bytes leave ``ring_out`` three ``ring_clk`` cycles after they enter
 ``ring_in``.
-A response is inserted only between packets.
+A response is inserted only between packets, when the buffer below is empty
+and the next byte is idle or a header.
 Bytes that arrive while it is being sent wait in a six-byte buffer, and idle
 bytes that arrive while the buffer holds bytes are dropped, so the delay that a
 response adds is absorbed by later idle bytes.
 A write request is carried out in the core within one ``ring_clk`` cycle and
-six ``clk`` cycles after its last byte enters ``ring_in``, unless the core is
-busy with the earlier commit (see PATH_COMMIT) or in reset.
+six ``clk`` cycles after the ``ring_clk`` edge that samples its last byte from
+``ring_in``, unless the core is busy with the earlier commit (see
+PATH_COMMIT) or in reset.
+Under traffic with no idle bytes at all, the delay of an inserted response is
+never absorbed and no further response can be inserted, so the ring's host
+must leave idle bytes between packets.
 
 Registers
 ---------
@@ -447,7 +454,9 @@ W1C bits are cleared by writing 1.
      - ``SET_COUNT``
      - RO
      - 0
-     - number of the output set whose tap window is running (m), modulo 2^32
+     - number of the output set whose tap window is running (m), modulo
+       2^32; it counts at the end of phase 0 of every period after period 0,
+       so it reads m - 1 during phase 0 of period m
    * - 0x15
      - ``FRAME_COUNT``
      - RO
@@ -551,3 +560,10 @@ at 1, and the ring side starts no request until it has seen the acknowledge
 low.
 The ring side ends a pending request with status 0x01 as soon as it sees the
 core-reset status, drops the request, and waits for the acknowledge to fall.
+If the core sees the request fall before it has acknowledged (the ring side
+was reset while the core was held by a commit), it completes the access that
+it has taken but never acknowledges it, and returns to idle.
+Otherwise its late acknowledge could be taken by the ring side as the answer
+to a new request.
+After a ring reset the ring's parser starts between packets, so the upstream
+node must send at least six idle bytes after the ring reset is released.
