@@ -132,3 +132,12 @@ mailbox were written down.
      - The ring's acknowledge and core-status synchronizers start at 1, and
        the ring starts no request until it has seen the acknowledge low.
      - bench run ``ring_reset``
+   * - S2
+     - Found in the unit simulation of the ring node: a ring reset while the
+       core was held by a commit let the ring raise a new request, and the
+       core's late acknowledge of the old write was taken as its answer, with
+       the wrong data and status done.
+     - high
+     - A core that sees the request fall before acknowledging completes the
+       access and never acknowledges it.
+     - bench run ``ring_reset`` (ring reset while a commit is held)
