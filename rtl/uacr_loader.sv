@@ -1,0 +1,202 @@
+module uacr_loader
+  import uacr_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  run,
+  input  logic                  run_ahead,
+  input  logic [8:0]            phase,
+  input  logic                  frame_swap,
+  input  logic                  frame_valid,
+  input  logic [63:0]           frame_data,
+  input  logic                  frame_last,
+  output logic                  frame_ready,
+  output logic                  frame_complete,
+  output logic                  write_valid,
+  output logic [7:0]            write_addr,
+  output logic [LANES-1:0][63:0] write_data,
+  output logic                  ev_frame_short,
+  output logic                  ev_frame_long
+);
+
+  // four groups of LANES words
+  localparam int ENTRIES = 4;
+  localparam logic [9:0] LAST_WORD = 10'(LANES * 256 - 1);
+  localparam logic [1:0] LAST_POSITION = 2'(LANES - 1);
+
+  logic [ENTRIES-1:0][LANES-1:0][63:0] entry_data;
+  logic [ENTRIES-1:0][7:0]             entry_addr;
+  logic [ENTRIES-1:0]                  entry_last;
+
+  logic [9:0] word;
+  logic [1:0] position;
+  logic [7:0] group;
+  logic       discard;
+  logic       pending;
+  logic [2:0] write_ptr;
+  logic [2:0] read_ptr;
+  logic [2:0] free_ptr;
+  logic [2:0] stored_ptr;
+
+  logic [63:0] input_data;
+  logic        input_store;
+  logic [1:0]  input_entry;
+  logic [1:0]  input_position;
+  logic [7:0]  input_group;
+  logic        input_last;
+
+  logic       take;
+  logic       last_word;
+  logic       drop_short;
+  logic       drop_long;
+  logic       keep;
+  logic       commit;
+  logic       dispatch;
+  logic       window_end;
+  logic       write_last;
+  logic       written_last;
+
+  logic       pending_next;
+  logic [2:0] write_ptr_next;
+  logic [2:0] free_ptr_next;
+  logic [2:0] occupied_next;
+
+  // word w goes to lane w mod LANES at address w div LANES
+  assign position = 2'(word % 10'(LANES));
+  assign group = 8'(word / 10'(LANES));
+
+  assign take = frame_valid & frame_ready;
+  assign last_word = word == LAST_WORD;
+  assign drop_short = ~discard & frame_last & ~last_word;
+  assign drop_long = ~discard & last_word & ~frame_last;
+  assign keep = take & ~discard & ~drop_short & ~drop_long;
+  assign commit = keep & (position == LAST_POSITION);
+
+  // input side
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= 10'd0;
+      discard <= 1'b0;
+      ev_frame_short <= 1'b0;
+      ev_frame_long <= 1'b0;
+    end else begin
+      ev_frame_short <= take & drop_short;
+      ev_frame_long <= take & drop_long;
+      if (take) begin
+        if (discard) begin
+          if (frame_last) begin
+            discard <= 1'b0;
+          end
+        end else if (drop_short) begin
+          word <= 10'd0;
+        end else if (drop_long) begin
+          word <= 10'd0;
+          discard <= 1'b1;
+        end else if (last_word) begin
+          word <= 10'd0;
+        end else begin
+          word <= word + 10'd1;
+        end
+      end
+    end
+  end
+
+  // input register at the port, then the word goes into its entry
+  always_ff @(posedge clk) begin
+    input_data <= frame_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_store <= 1'b0;
+      input_entry <= 2'd0;
+      input_position <= 2'd0;
+      input_group <= 8'd0;
+      input_last <= 1'b0;
+      stored_ptr <= 3'd0;
+    end else begin
+      input_store <= take;
+      input_entry <= write_ptr[1:0];
+      input_position <= position;
+      input_group <= group;
+      input_last <= last_word;
+      stored_ptr <= write_ptr;
+    end
+  end
+
+  // a dropped word stays in an entry that is never committed
+  always_ff @(posedge clk) begin
+    if (input_store) begin
+      entry_data[input_entry][input_position] <= input_data;
+      entry_addr[input_entry] <= input_group;
+      entry_last[input_entry] <= input_last;
+    end
+  end
+
+  // one group two cycles ahead of each frame-write slot that has one waiting
+  assign dispatch = run & (phase >= PHASE_DISPATCH_FIRST) & (phase <= PHASE_DISPATCH_LAST) & (stored_ptr != read_ptr);
+  assign window_end = run & (phase == PHASE_LAST);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_addr <= 8'd0;
+      write_last <= 1'b0;
+    end else begin
+      write_valid <= dispatch;
+      if (dispatch) begin
+        write_addr <= entry_addr[read_ptr[1:0]];
+        write_last <= entry_last[read_ptr[1:0]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dispatch) begin
+      write_data <= entry_data[read_ptr[1:0]];
+    end
+  end
+
+  // entries written in a window are freed at its end
+  assign write_ptr_next = commit ? write_ptr + 3'd1 : write_ptr;
+  assign free_ptr_next = window_end ? read_ptr : free_ptr;
+  assign occupied_next = write_ptr_next - free_ptr_next;
+  // a complete frame closes the port until it is swapped in
+  assign pending_next = frame_swap ? 1'b0 : pending | (keep & last_word);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= 3'd0;
+      read_ptr <= 3'd0;
+      free_ptr <= 3'd0;
+      pending <= 1'b0;
+      frame_ready <= 1'b0;
+    end else begin
+      write_ptr <= write_ptr_next;
+      free_ptr <= free_ptr_next;
+      if (dispatch) begin
+        read_ptr <= read_ptr + 3'd1;
+      end
+      pending <= pending_next;
+      frame_ready <= run_ahead & ~pending_next & (occupied_next < 3'(ENTRIES));
+    end
+  end
+
+  // frame complete once its last group is in the gain memories
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_last <= 1'b0;
+      frame_complete <= 1'b0;
+    end else begin
+      written_last <= write_valid & write_last;
+      if (frame_swap) begin
+        frame_complete <= 1'b0;
+      end else if (written_last) begin
+        frame_complete <= 1'b1;
+      end
+    end
+  end
+
+endmodule
