@@ -1,0 +1,114 @@
+include = "signoff/uacr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/uacr/synth/uacr.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/uacr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/uacr_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# every port, in both modes
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# scan chains in operation, where scan_en holds them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+# scan shift at 25 MHz, a quarter of the period on each side for the tester
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# resets, driven by the tester while the synchronizers are bypassed
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+# functional ports keep their operating budgets in shift
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "frame_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "dac_*"
+modes = ["shift"]
+output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+# clock-domain crossings of the register mailbox and the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.mb_req", "u_regfile.mb_ack", "u_regfile.core_busy"]
+reason = "mailbox request, acknowledge and core status, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.mb_write", "u_ring_node.mb_addr", "u_ring_node.mb_wdata"]
+to = ["u_regfile.command_write_q", "u_regfile.command_addr_q", "u_regfile.command_wdata_q"]
+reason = "request bundle, held while the request is up and copied behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.mb_rdata"]
+to = ["u_ring_node.response_data_q"]
+reason = "response word, held while the acknowledge is up and copied behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_q", "u_core_reset.second_q"]
+reason = "core reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.first_q", "u_ring_reset.second_q"]
+reason = "ring reset pin, asserted asynchronously and released through its synchronizer"
