@@ -35,7 +35,7 @@ mailbox were written down.
      - medium
      - The Farrow rounds and saturates each component to 16 bits, in the RTL
        and the model alike.
-     - bench run ``farrow``: full-scale alternating input at mu = 0.5
+     - bench run ``latency``, second part: full-scale pairs at mu = 0.5
    * - R3
      - A 20 ns core reset during a ring write was missed by the ring side's
        synchronizer about 28% of the time, and the core then wrote the
@@ -45,8 +45,8 @@ mailbox were written down.
        the core serves nothing after a reset until it has seen the request
        low; the ring side ends a pending request with status 0x01 when it
        sees the status.
-     - bench run ``mailbox_reset``: ``rst_n`` pulses of 10, 40, 80 and
-       200 ns in each phase of the handshake
+     - bench run ``reset_ring``: 104 ``rst_n`` pulses of 10, 40, 80 and
+       200 ns at 26 offsets across a ring write
    * - R4
      - No memory had a known state after power-up or after a core reset, so
        gate-level simulation gave X and the two kits' dies could differ; a
@@ -66,7 +66,7 @@ mailbox were written down.
      - The update pass keeps the distance within 2 to 2,046 by advancing the
        pointer by exactly one sample at a limit, saturates the rate at
        0.98 and 1.02, and sets sticky status bits.
-     - bench run ``tracker_limits``
+     - bench run ``tracker``
    * - R6
      - Two stacked lane sandwiches in a 1,282 um quarter left bands of about
        232 um, too small for the lane's cells once routed.
@@ -106,21 +106,21 @@ mailbox were written down.
      - The holding register is the only buffer; ``tx_ready`` falls at the
        accepting edge and rises when the held sample leaves in the write
        slot.
-     - bench run ``tx_flow`` with ``tx_valid`` held high
+     - bench run ``flow`` with ``tx_valid`` held high
    * - D3
      - The core's request synchronizer, cleared to 0 by a core reset, showed
        a false low request, so the core served a pending request again after
        the reset.
      - high
      - The core's request synchronizer starts at 1 after a reset.
-     - bench run ``mailbox_reset``
+     - bench run ``reset_ring``
    * - D4
      - A reset of one side cleared the mailbox payload bit by bit while the
        other side was reading it.
      - medium
      - The request bundle and response word have no reset, and the core
        copies the bundle when it first sees the request.
-     - bench run ``ring_reset`` (ring reset while the core takes a write);
+     - bench run ``flow`` (36 ring resets across a write);
        RTL simulation clears all bits at once, so the skew itself is not
        simulated
    * - S1
@@ -131,7 +131,7 @@ mailbox were written down.
      - high
      - The ring's acknowledge and core-status synchronizers start at 1, and
        the ring starts no request until it has seen the acknowledge low.
-     - bench run ``ring_reset``
+     - bench run ``flow`` (requests right after a ring reset)
    * - S2
      - Found in the unit simulation of the ring node: a ring reset while the
        core was held by a commit let the ring raise a new request, and the
@@ -140,4 +140,5 @@ mailbox were written down.
      - high
      - A core that sees the request fall before acknowledging completes the
        access and never acknowledges it.
-     - bench run ``ring_reset`` (ring reset while a commit is held)
+     - the ring node's unit simulation only; the bench does not yet hold a
+       commit across a ring reset

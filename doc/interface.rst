@@ -244,8 +244,12 @@ frame at LANES = 4 is complete 64 periods after its first word.
 
 A frame is complete when its last group has been written with ``frame_last``
 on its last word.
-After a complete frame, ``frame_ready`` stays low until the frame has been
-swapped in, because the idle half is then full.
+A group is written in slot s (phase 256 to 259) when its last word was taken
+at edge s - 3 or earlier and fewer than four groups have been written in the
+period; FIFO space is freed at the end of phase 263.
+``frame_ready`` falls at the edge that takes the last word of a good frame and
+stays low until phase 0 after that frame has been swapped in, because the idle
+half is then full.
 
 .. list-table::
    :header-rows: 1
@@ -454,9 +458,9 @@ W1C bits are cleared by writing 1.
      - ``SET_COUNT``
      - RO
      - 0
-     - number of the output set whose tap window is running (m), modulo
-       2^32; it counts at the end of phase 0 of every period after period 0,
-       so it reads m - 1 during phase 0 of period m
+     - number of the output set whose tap window is running, modulo 2^32;
+       it counts at the end of phase 263, so it reads m for the whole of
+       period m
    * - 0x15
      - ``FRAME_COUNT``
      - RO

@@ -30,7 +30,8 @@ Sizes
      - derivation
    * - LANES
      - 4
-     - plan of four, accepted range 2 to 5; set after the first synthesis
+     - set after the first synthesis (85,942 cells before layout, against a
+       plan of about 95,000 placed instances)
    * - paths
      - 8 per lane, 32
      - path p belongs to lane p div 8 as its path q = p mod 8
@@ -54,8 +55,12 @@ Sizes
      - 261 to 524 cycles
      - chapter Interface, section Latency; limit 552
 
-LANES = 5 needs 80 tracker words and so a larger tracker memory than the
-64 x 64 macro of the plan.
+The requirements accept two to five lanes, and four were kept.
+The Farrow's slot order, the tracker's word layout and the loader's word order
+are written for four lanes.
+Five lanes would also need 80 tracker words, more than the 64 x 64 macro
+holds, and an update pass of 160 cycles, which no longer fits between the
+Farrow pass and the end of the period.
 
 Function
 --------
@@ -92,13 +97,16 @@ n' = (m + 1) mod 2048:
 2. If d' = (n' - P'[31:21]) mod 2048 is 0, 1 or 2,047, the path is at a limit:
    P' = (P + 0x0020_0000) mod 2^32 (an advance of exactly one sample, which
    keeps d) and ``DELAY_LIMIT[p]`` is set.
-3. R' = R + S.
+3. R' = R + S, computed exactly (R unsigned and S signed, 34 bits).
    If R' is above RATE_MAX = 0x4147_AE14 (1.02) it becomes RATE_MAX, if it is
    below RATE_MIN = 0x3EB8_51EC (0.98) it becomes RATE_MIN, and in either case
    ``RATE_LIMIT[p]`` is set.
 4. S' = S.
 
-A load from ``PATH_COMMIT`` replaces the results of the fields that it names:
+A load from ``PATH_COMMIT`` replaces the results of the fields that it
+names.
+The limit bits of steps 2 and 3 are set as computed, even where a load then
+replaces the result:
 
 * delay D: Dc is D limited to 0x0020_0001 to 0xFFC0_0000 (``DELAY_LIMIT[p]``
   is set if it was limited), and P' = ((n' << 21) - Dc) mod 2^32;
@@ -127,7 +135,8 @@ I and Q are computed alike, each with full precision until the last step:
 
 These are six times the coefficients of cubic Lagrange interpolation through
 x(-1) to x(2), evaluated in Horner form, and 43,691 / 2^18 stands for 1/6.
-No intermediate value needs more than 24 bits.
+From full-scale inputs, a3 and a0 fit in 19 bits, a2 and a1 in 20, b2 in
+21, and b1 and b0 in 22.
 At mu = 0.5 the weights are -1/16, 9/16, 9/16 and -1/16, whose magnitudes sum
 to 1.25, so the result can exceed 16 bits before saturation.
 x(2) has a non-zero weight whenever mu is not zero.
@@ -236,14 +245,14 @@ path q:
      - arrival register in the lane, and history write request
    * - k'
      - gain and history read requests for tap slot k' (0 to 255)
-   * - k' + 9
+   * - k' + 7
      - accumulation of tap slot k' (gain interpolation and complex multiply in
        between)
    * - 265
      - lane result register loaded (phase 1 of the next period)
    * - 266 to 270
-     - combiner arrival, two summing stages, scaling; DAC register loaded at
-       the end of 270
+     - combiner: arrival, lane sums with the rounding term, scaling and
+       saturation; DAC register loaded at the end of 270
    * - 271
      - ``dac_strobe`` (phase 7 of the next period)
    * - 128 + 4j
