@@ -66,7 +66,10 @@
       "+test=tracker",
       "+test=frames",
       "+test=regmap",
-      "+test=core_reset +test_mode"
+      "+test=core_reset +test_mode",
+      "+test=commit_reset",
+      "+test=loader",
+      "+test=slot_rule"
     ]
   },
   "spec": "doc/spec.rst",

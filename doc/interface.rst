@@ -244,9 +244,10 @@ frame at LANES = 4 is complete 64 periods after its first word.
 
 A frame is complete when its last group has been written with ``frame_last``
 on its last word.
-A group is written in slot s (phase 256 to 259) when its last word was taken
-at edge s - 3 or earlier and fewer than four groups have been written in the
-period; FIFO space is freed at the end of phase 263.
+A group is written in the first free slot s (phase 256 to 263) for which its
+last word was taken at edge s - 3 or earlier.
+At most four groups are written in a period, because the FIFO's space is freed
+only at the end of phase 263.
 ``frame_ready`` falls at the edge that takes the last word of a good frame and
 stays low until phase 0 after that frame has been swapped in, because the idle
 half is then full.

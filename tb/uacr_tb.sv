@@ -6,9 +6,8 @@ module uacr_tb;
   localparam int STROBE_PHASE = 7;
   localparam int WRITE_SLOT = 10;
   localparam int FILL_LIMIT = 600;
-  // the ring node leaves reset two rising edges after ring_rst_n rises (two-flop synchronizer),
-  // so the first byte after it is driven after the second edge
-  localparam int RING_HOLDOFF = 2;
+  // the upstream node sends six idle bytes after ring_rst_n rises, so a header is the seventh byte
+  localparam int RING_HOLDOFF = 6;
   localparam real RING_NS = 50.0;
 
   localparam int MAX_SEGMENTS = 512;
@@ -46,6 +45,7 @@ module uacr_tb;
   localparam int STATUS_RESET = 1 << 6;
   localparam int NOT_BEFORE = 1 << 7;
   localparam int NO_WAIT = 1 << 8;
+  localparam int PULSE_AT_PHASE = 1 << 9;
 
   // segment and run flags
   localparam int ZERO_OUTPUTS = 1 << 0;
@@ -102,7 +102,7 @@ module uacr_tb;
   logic [67:0] word_mem [MAX_WORDS];
   logic [255:0] gate_mem [MAX_GATES];
   logic [159:0] set_mem [MAX_SETS];
-  logic [383:0] script_mem [MAX_SCRIPT];
+  logic [511:0] script_mem [MAX_SCRIPT];
 
   string test = "";
   bit verbose = 0;
@@ -125,8 +125,8 @@ module uacr_tb;
     report_figures();
     $display("checked: %0d output sets (%0d not zero), %0d samples, %0d frame words, %0d responses, %0d forwarded packets, %0d segments",
              sets_checked, sets_nonzero, samples_taken, words_taken, responses_checked, packets_forwarded, seg + 1);
-    $display("%0d forwarded packets with the exact latency checked, %0d cycles with frame_ready checked low",
-             packets_exact, ready_low_checks);
+    $display("%0d forwarded packets with the exact latency checked, %0d cycles with frame_ready checked low, %0d frame words taken at a fixed edge",
+             packets_exact, ready_low_checks, words_timed);
     $display("ring: %0d responses with status 01, %0d lost in a ring reset, %0d with the alternative value",
              responses_reset, responses_lost, values_alternative);
     if (responses_checked != 0)
@@ -189,12 +189,14 @@ module uacr_tb;
   bit tx_held = 0;
   logic [127:0] dac_expected = '0;
   longint accept_edge [MAX_TX];
+  bit low_reported [MAX_GATES];
 
   // totals
   int sets_checked = 0;
   int sets_nonzero = 0;
   int samples_taken = 0;
   int words_taken = 0;
+  int words_timed = 0;
   int responses_checked = 0;
   int packets_forwarded = 0;
   int packets_exact = 0;
@@ -262,6 +264,7 @@ module uacr_tb;
     last_strobe = -1;
     synced = 0;
     fill_reported = 0;
+    for (int index = 0; index < MAX_GATES; index++) low_reported[index] = 0;
   endtask
 
   task automatic end_segment();
@@ -436,6 +439,20 @@ module uacr_tb;
     end
   endtask
 
+  // words whose accepting edge the schedule fixes
+  task automatic check_word_edge(input longint taken_edge);
+    logic [255:0] gate;
+    for (int index = 0; index < gate_count; index++) begin
+      gate = gate_mem[gate_base + index];
+      if (field(gate, 0) == word_next && field(gate, 5) != NONE) begin
+        words_timed++;
+        if (taken_edge != signed_field(field(gate, 5)))
+          fail($sformatf("frame word %0d taken at edge %0d (phase %0d), expected edge %0d", word_next, taken_edge,
+                         taken_edge % PERIOD, signed_field(field(gate, 5))));
+      end
+    end
+  endtask
+
   task automatic drive_frame();
     logic [255:0] gate;
     logic [67:0] word;
@@ -458,6 +475,7 @@ module uacr_tb;
         frame_data <= word[63:0];
         frame_last <= word[64];
         if (synced && frame_ready === 1'b1) begin
+          check_word_edge(rel + 1);
           word_next++;
           words_taken++;
         end
@@ -490,9 +508,11 @@ module uacr_tb;
         gate = gate_mem[gate_base + index];
         if (field(gate, 3) != NONE && rel >= field(gate, 3) && rel <= field(gate, 4)) begin
           ready_low_checks++;
-          if (frame_ready !== 1'b0)
+          if (frame_ready !== 1'b0 && !low_reported[index]) begin
             fail($sformatf("frame_ready high at phase %0d of period %0d, after a complete frame",
                            rel % PERIOD, rel / PERIOD));
+            low_reported[index] = 1;
+          end
         end
       end
     end
@@ -586,14 +606,7 @@ module uacr_tb;
     if (!ring_reset_applied) return;
     if (!ring_rst_n) begin
       if (ring_out !== 8'h00 && $realtime != ring_reset_time) fail($sformatf("ring_out %h in ring reset", ring_out));
-      packet_count = 0;
-      forward_bytes.delete();
-      forward_cycle.delete();
-      forward_idles.delete();
-      if (response_wanted) begin
-        response_wanted = 0;
-        response_lost = 1;
-      end
+      ring_reset_taken();
       return;
     end
     if (packet_count == 0) begin
@@ -642,7 +655,7 @@ module uacr_tb;
 
   // script
 
-  logic [383:0] line;
+  logic [511:0] line;
   int pc = 0;
 
   function automatic logic [31:0] word_of(input int index);
@@ -679,7 +692,7 @@ module uacr_tb;
     rst_n = 1;
     release_cycle = cycle_count;
 
-    forever begin
+    while (!finished) begin
       line = script_mem[pc];
       pc++;
       case (int'(word_of(0) & 8'hFF))
@@ -751,15 +764,32 @@ module uacr_tb;
     join_none
   endtask
 
+  // a pulse may fall between two ring_clk edges, so the host drops its state at the assertion
+  task automatic ring_reset_taken();
+    ring_reset_applied = 1;
+    packet_count = 0;
+    forward_bytes.delete();
+    forward_cycle.delete();
+    forward_idles.delete();
+    send_queue.delete();
+    send_tag.delete();
+    if (response_wanted) begin
+      response_wanted = 0;
+      response_lost = 1;
+    end
+  endtask
+
   task automatic ring_reset(input real width);
     if (verbose) $display("%0.1f ns ring reset for %0.1f ns", $realtime, width);
     ring_reset_time = $realtime;
     ring_rst_n = 0;
+    ring_reset_taken();
     #(width);
+    if (ring_out !== 8'h00) fail($sformatf("ring_out %h at the end of a ring reset of %0.1f ns", ring_out, width));
     ring_rst_n = 1;
   endtask
 
-  task automatic foreign(input logic [383:0] operation);
+  task automatic foreign(input logic [511:0] operation);
     logic [47:0] bytes;
     bytes = {operation[111:96], operation[95:64]};
     for (int index = 0; index < 6; index++) begin
@@ -768,9 +798,9 @@ module uacr_tb;
     end
   endtask
 
-  logic [383:0] pending_request = '0;
+  logic [511:0] pending_request = '0;
 
-  task automatic request(input logic [383:0] operation);
+  task automatic request(input logic [511:0] operation);
     logic [7:0] header;
     logic [7:0] address;
     logic [31:0] flags;
@@ -806,9 +836,17 @@ module uacr_tb;
 
     if ((flags & (CORE_PULSE | RING_PULSE)) != 0) begin
       while (!request_first_sent) @(ring_tick);
-      // the last byte enters at the rising edge five and a half ring cycles later
-      entry_time = request_first_time + 5.5 * RING_NS;
-      pulse_at = entry_time + real'(signed'(word_of(8))) / 1000.0;
+      if ((flags & PULSE_AT_PHASE) != 0) begin
+        // counted from the rising edge that starts the given phase
+        pulse_at = f_time + real'(phase_cycle(word_of(12), word_of(13))) * period_ns
+                   + real'(signed'(word_of(8))) / 1000.0;
+        if (!synced || pulse_at < $realtime)
+          fail($sformatf("reset pulse for request %h due at %0.3f ns, already passed", word_of(0)[23:8], pulse_at));
+      end else begin
+        // the last byte enters at the rising edge five and a half ring cycles later
+        entry_time = request_first_time + 5.5 * RING_NS;
+        pulse_at = entry_time + real'(signed'(word_of(8))) / 1000.0;
+      end
       if (pulse_at > $realtime) #(pulse_at - $realtime);
       if ((flags & CORE_PULSE) != 0) core_reset(real'(word_of(9)) / 1000.0);
       else ring_reset(real'(word_of(9)) / 1000.0);
@@ -818,7 +856,7 @@ module uacr_tb;
     if ((flags & NO_WAIT) == 0) wait_response(operation);
   endtask
 
-  task automatic wait_response(input logic [383:0] operation);
+  task automatic wait_response(input logic [511:0] operation);
     logic [31:0] flags;
     logic [7:0] status;
     logic [31:0] data;

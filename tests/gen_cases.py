@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import os
 import random
 import sys
@@ -41,6 +42,7 @@ RING_PULSE = 1 << 5
 STATUS_RESET = 1 << 6
 NOT_BEFORE = 1 << 7
 NO_WAIT = 1 << 8
+PULSE_AT_PHASE = 1 << 9
 
 OPEN = 0x7FFF_FFFF
 SEGMENT_MARK = 0x5E65_0000
@@ -113,8 +115,10 @@ class Segment:
             self.gate(len(self.words) - 1, None, deadline)
         return start
 
-    def gate(self, index, release=None, deadline=None):
-        self.gates.append([index, release, deadline])
+    def gate(self, index, release=None, deadline=None, edge=None, low=(None, None)):
+        """Release and deadline of word index, the exact edge that must take it, or cycles
+        in which frame_ready must be low."""
+        self.gates.append([index, release, deadline, low[0], low[1], edge])
 
     def frame(self, words, complete, release=None):
         """A whole frame whose last group is held back so that it completes in period complete."""
@@ -142,7 +146,7 @@ class Script:
         self.segment = None
 
     def emit(self, op, *words, low=0):
-        line = [0] * 12
+        line = [0] * 16
         line[0] = op | low
         for index, word in enumerate(words):
             line[index + 1] = word & MASK32
@@ -180,15 +184,21 @@ class Script:
         return period
 
     def request(self, write, address, data=0, expect=0, mask=MASK32, flags=0,
-                alternative=0, window=None, pulse=(0, 0), not_before=(0, 0), cost=None):
+                alternative=0, window=None, pulse=(0, 0), not_before=(0, 0), cost=None,
+                pulse_at=None):
         header = 0x80 | (0x20 if write else 0) | NODE
         if window is None:
             window = (0, 0, 0)
         if write:
             expect, mask = 0, MASK32
+        if pulse_at is not None:
+            flags |= PULSE_AT_PHASE
+        else:
+            pulse_at = (0, 0)
         line = self.emit(OP_REQUEST, flags, data, expect, mask, alternative, window[0],
                          window[1] | (window[2] << 16), pulse[0], pulse[1],
-                         not_before[0], not_before[1], low=(header << 8) | (address << 16))
+                         not_before[0], not_before[1], pulse_at[0], pulse_at[1],
+                         low=(header << 8) | (address << 16))
         self.cursor += REQUEST_CYCLES if cost is None else cost
         return line
 
@@ -401,7 +411,7 @@ class Case:
             later = [swap for swap in segment.swaps if swap >= complete]
             if later and later[0] > complete:
                 segment.gate(len(segment.words), None, None)
-                segment.gates[-1].extend([cycle(complete + 1), cycle(later[0], 263)])
+                segment.gates[-1][3:5] = [cycle(complete + 1), cycle(later[0], 263)]
         if segment.expected_sets is None:
             segment.expected_sets = periods
         if self.latency_range is not None and segment.latency_range != self.latency_range:
@@ -428,11 +438,12 @@ class Case:
             for word, last in segment.words:
                 word_lines.append(f'{int(last):01x}{word:016x}')
             for gate in gates:
-                index, release, deadline = gate[:3]
-                low = gate[3:] if len(gate) > 3 else [MASK32, MASK32]
+                index, release, deadline, low_from, low_to, edge = gate
                 gate_lines.append(words_hex([
                     index, OPEN if release is None else release,
-                    OPEN if deadline is None else deadline, low[0], low[1], 0, 0, 0]))
+                    OPEN if deadline is None else deadline,
+                    MASK32 if low_from is None else low_from, MASK32 if low_to is None else low_to,
+                    MASK32 if edge is None else edge, 0, 0]))
             for number in range(segment.expected_sets):
                 set_lines.append(f'{segment.set_latency[number]:08x}{segment.sets[number]:032x}')
 
@@ -1016,14 +1027,202 @@ def regmap():
     return case
 
 
+def slot_path(slot):
+    return 8 * (slot % 4) + slot // 4
+
+
+# a PATH_COMMIT write held behind a load of path 31 is released near phase 260, and ring
+# resets are swept across that moment
+UNBLOCK_PHASE = 260
+
+
+def commit_reset():
+    case = Case('commit_reset', 909)
+    script = case.script
+    rng = case.rng
+    periods = 148
+    segment = case.segment(periods)
+    script.limit(cycle(periods + 12))
+    script.wait_sync()
+    case.periodic_samples(segment, 0, periods)
+    segment.frame(case.random_frame(gain=9000, slope=1500), FIRST_COMPLETE, -1)
+    case.write_at(0, um.FRAME_LEN, FRAME_LENGTH)
+    case.write_at(1, um.SCALE, 19)
+
+    # a request as the seventh byte after a ring reset, after the six idle bytes
+    for width in (4_000, 30_000, 130_000):
+        script.ring_reset(width)
+        script.request(False, um.ID, expect=um.ID_VALUE)
+    script.static(True, um.PATH_RATE, rate_word(1.003))
+
+    trials = []
+
+    def hold(period, path, offset=0, width=60_000, at=None, first_read=True):
+        """Commit A arms a rate load late in period - 1, commit B waits for it, and the ring is
+        reset while B waits; the requests after the reset get their own answers."""
+        slot = next(j for j in range(32) if slot_path(j) == path)
+        script.static(True, um.PATH_SEL, path)
+        delay = delay_word(rng.uniform(2.5, 40.0))
+        script.static(True, um.PATH_DELAY, delay)
+        if cycle(period - 1, 160) < script.cursor:
+            raise ScheduleError(f'period {period} is taken (cursor {script.cursor})')
+        script.wait_at(period - 1, 160)
+        accesses = segment.accesses.setdefault(period, [])
+        accesses.extend(script.pending)
+        script.pending = []
+
+        # A lands after phase 128 of period - 1, so the pass of period applies it
+        script.request(True, um.PATH_COMMIT, 2, flags=TIMED, window=(period - 1, 129, 263))
+        accesses.append((True, um.PATH_COMMIT, 2, None))
+        held = (True, um.PATH_COMMIT, 1, None)
+        script.request(True, um.PATH_COMMIT, 1, flags=RING_PULSE, pulse=(offset, width), pulse_at=at)
+        accesses.append(held)
+
+        # nothing is served until B is done, which needs A applied at the slot of the path
+        after = dict(flags=NOT_BEFORE, not_before=(period, 128 + 4 * slot))
+        if first_read:
+            line = script.request(False, um.PATH_DELAY, **after)
+            accesses.append((False, um.PATH_DELAY, 0, line))
+            line = script.request(False, um.ID)
+            accesses.append((False, um.ID, 0, line))
+        else:
+            step = rng.getrandbits(32)
+            script.request(True, um.PATH_STEP, step, **after)
+            accesses.append((True, um.PATH_STEP, step, None))
+            line = script.request(False, um.PATH_STEP)
+            accesses.append((False, um.PATH_STEP, 0, line))
+        script.cursor = cycle(period + 2)
+        trials.append((period, held))
+
+    # before the first frame: each path keeps its load, which shows once the gains are in
+    late_slots = list(range(31, 15, -1))
+    offsets = [150_000, 300_000, 500_000, 750_000, 1_000_000, 1_300_000, 1_700_000, 2_100_000]
+    widths = [4_000, 30_000, 60_000, 200_000]
+    period = 6
+    for index, offset in enumerate(offsets):
+        hold(period, slot_path(late_slots[index + 1]), offset, widths[index % 4],
+             first_read=index % 2 == 0)
+        period += 4
+
+    # the reset swept across the moment that B is carried out and acknowledged
+    period = 69
+    sweep = list(range(-14_000, 14_001, 2_000)) + [60_000, 150_000, 300_000, 450_000]
+    for index, offset in enumerate(sweep):
+        hold(period, 31, offset, widths[index % 4], at=(period, UNBLOCK_PHASE),
+             first_read=index % 2 == 1)
+        period += 4
+    script.drain()
+    script.end()
+    case.check = lambda: check_held(case, segment, trials)
+    return case
+
+
+def check_held(case, segment, trials):
+    """Every held commit must show in the outputs, from set P + 2 once the gains are in."""
+    for period, held in trials:
+        variant = copy.deepcopy(segment)
+        variant.accesses[period] = [access for access in segment.accesses[period]
+                                    if access is not held]
+        variant.sets = []
+        variant.swaps = []
+        case.simulate_segment(variant)
+        differ = [number for number, (ours, theirs) in enumerate(zip(segment.sets, variant.sets))
+                  if ours != theirs]
+        if not differ:
+            raise ScheduleError(f'{case.name}: the commit held in period {period} changes no output')
+        if period + 2 >= segment.swaps[0] + 1 and differ[0] != period + 2:
+            raise ScheduleError(f'{case.name}: the commit held in period {period} first shows in set '
+                                f'{differ[0]}')
+
+
+def last_group_at(segment, words, period, edge):
+    """A frame whose last group alone is taken in period, its last word at edge (a phase)."""
+    start = segment.stream(words, um.FRAME_WORDS - 1)
+    last = start + um.FRAME_WORDS - 1
+    segment.gate(last - um.LANES, None, cycle(period - 1, 200))
+    segment.gate(last - um.LANES + 1, cycle(period, edge - um.LANES), None,
+                 edge=cycle(period, edge - um.LANES + 1))
+    segment.gate(last, edge=cycle(period, edge))
+    return start
+
+
+def loader():
+    case = Case('loader', 1010)
+    script = case.script
+    periods = 140
+    segment = case.segment(periods)
+    script.limit(cycle(periods + 12))
+    script.wait_sync()
+    case.periodic_samples(segment, 0, periods)
+    case.write_at(0, um.FRAME_LEN, FRAME_LENGTH)
+
+    # set 67 is the last of its frame; the last word at edge 256 goes into slot 259, in time
+    first = case.random_frame()
+    start = last_group_at(segment, first, 67, 256)
+    segment.gate(start, release=-1)
+    segment.frames[67] = first
+    segment.gate(start, low=(cycle(67, 256), cycle(67, 263)))
+
+    # the next frame waits for phase 0 after the swap, then streams at four groups a period
+    second = case.random_frame()
+    start = segment.stream(second, um.FRAME_WORDS - 1)
+    segment.gate(start, cycle(67, 100), edge=cycle(68, 1))
+    segment.gate(start + um.FRAME_WORDS - um.LANES - 1, None, cycle(68 + 63, 256))
+    # its last word at edge 260 of set 135 misses every slot, and the frame waits a boundary
+    last = start + um.FRAME_WORDS - 1
+    segment.gate(last - um.LANES + 1, cycle(135, 256), None, edge=cycle(135, 257))
+    segment.gate(last, edge=cycle(135, 260))
+    segment.frames[136] = second
+    segment.gate(start, low=(cycle(135, 260), cycle(136, 263)))
+
+    # the port opens again at phase 0 after that swap
+    start = segment.stream(case.random_frame()[:8], None)
+    segment.gate(start, cycle(136, 100), edge=cycle(137, 1))
+
+    case.read_at(68, um.STATUS)
+    case.read_at(69, um.FRAME_COUNT)
+    case.read_at(136, um.STATUS)
+    case.read_at(137, um.FRAME_COUNT)
+    script.drain()
+    script.end()
+    return case
+
+
+def slot_rule():
+    case = Case('slot_rule', 1111)
+    script = case.script
+    periods = 74
+    segment = case.segment(periods)
+    script.limit(cycle(periods + 12))
+    script.wait_sync()
+    case.periodic_samples(segment, 0, periods)
+    case.write_at(0, um.FRAME_LEN, FRAME_LENGTH)
+
+    # the last word at edge 259 of set 67 goes into slot 262, the last slot whose
+    # group still counts for this boundary, so the frame is swapped in for set 68
+    words = case.random_frame()
+    start = last_group_at(segment, words, 67, 259)
+    segment.gate(start, release=-1)
+    segment.frames[67] = words
+    segment.gate(start, low=(cycle(67, 259), cycle(67, 263)))
+    case.read_at(68, um.STATUS)
+    case.read_at(70, um.FRAME_COUNT)
+    script.drain()
+    script.end()
+    return case
+
+
 def main():
-    builders = [workload, latency, reset_ring, core_reset, flow, tracker, frames, regmap]
+    builders = [workload, latency, reset_ring, core_reset, flow, tracker, frames, regmap,
+                commit_reset, loader, slot_rule]
     only = sys.argv[1:]
     for builder in builders:
         if only and builder.__name__ not in only:
             continue
         case = builder()
         case.simulate()
+        if hasattr(case, 'check'):
+            case.check()
         case.write()
         size = sum(os.path.getsize(os.path.join(CASES, case.name, name))
                    for name in os.listdir(os.path.join(CASES, case.name)))
