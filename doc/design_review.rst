@@ -140,5 +140,5 @@ mailbox were written down.
      - high
      - A core that sees the request fall before acknowledging completes the
        access and never acknowledges it.
-     - the ring node's unit simulation only; the bench does not yet hold a
-       commit across a ring reset
+     - bench run ``commit_reset``: 27 ring resets while a commit is held,
+       each followed by a new request
