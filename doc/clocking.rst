@@ -73,9 +73,12 @@ the macro.
 
 Each 16 x 16 multiplier is split into two stages, partial products and the
 carry-propagate add.
-Long wires (the Farrow's history writes, the frame writes and the lane
-results, up to about 2 mm) are registered when they leave their unit and
-again when they arrive; the schedule counts these cycles.
+Long wires (the Farrow's history writes, the frame writes, the active half
+and the pair sums that cross the inner corner, up to about 2 mm) are
+registered when they leave their unit and again when they arrive, and the
+schedule counts these cycles.
+The lane results stay in their arm and go from the lane's result register
+straight into the adders of the arm's combiner part.
 
 Ports
 -----
@@ -119,7 +122,18 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
 a two-flop reset synchronizer in their own domain.
-In ``test_mode`` both synchronizers are bypassed.
+Behind the core synchronizer, every core unit (the sequencer, fill, writer,
+delay line, tracker, Farrow, each lane, the loader, both combiner parts and
+the register file) has a two-flop reset stage of its own, whose clear is the
+synchronized core reset.
+The core reset is therefore asserted asynchronously everywhere, and released
+in every unit on the same edge, the fourth after ``rst_n`` rises, from a
+register beside the unit's own flops.
+Only control state, valid bits, counters and what a port or a register read
+shows are reset.
+Pipeline data and payloads have no reset, because each is written before
+anything reads it, so the outputs do not depend on their state at power-up.
+In ``test_mode`` the synchronizers and the unit stages are bypassed.
 A reset of one domain alone leaves the other working, as the chapter
 Interface describes.
 
@@ -155,5 +169,5 @@ Clock tree
 The core clock feeds every register of the core domain and the 13 macros.
 The tree is built with clusters of at most eight sinks (the kit's fanout
 limit), and the macro clock pins are then given the early arrival above.
-Clock gates sit on the Farrow, the tracker update and the lane accumulators,
-whose registers are idle for most of the period.
+Clock gates sit on the Farrow, the tracker update, the lane accumulators and
+the combiner pipeline, whose registers are idle for most of the period.

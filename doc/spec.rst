@@ -56,8 +56,8 @@ Sizes
      - chapter Interface, section Latency; limit 552
 
 The requirements accept two to five lanes, and four were kept.
-The Farrow's slot order, the tracker's word layout and the loader's word order
-are written for four lanes.
+The Farrow's slot order, the tracker's word layout, the loader's word order
+and the combiner's two parts of two lanes each are written for four lanes.
 Five lanes would also need 80 tracker words, more than the 64 x 64 macro
 holds, and an update pass of 160 cycles, which no longer fits between the
 Farrow pass and the end of the period.
@@ -179,7 +179,8 @@ Units and pipeline
      - function
    * - sequencer
      - ``uacr_sequencer``
-     - phase counter, period count, slot strobes, frame boundary decision
+     - phase counter, period count, slot strobes, frame boundary decision and
+       the active half one cycle ahead
    * - writer
      - ``uacr_writer``
      - transmit holding register and ``tx_ready``, underrun count
@@ -199,9 +200,12 @@ Units and pipeline
    * - frame loader
      - ``uacr_loader``
      - frame port, 16-word FIFO, group writes, frame checks
-   * - combiner
+   * - combiner (x 2)
      - ``uacr_combiner``
-     - lane sums, scaling, rounding, saturation, DAC registers
+     - one part in each arm, ``u_combiner_se`` for lanes 0 and 1 and channels
+       0 and 1 with ``dac_strobe``, ``u_combiner_nw`` for lanes 2 and 3 and
+       channels 2 and 3: pair sums for the other part, channel sums, rounding,
+       scaling, saturation, DAC registers
    * - register file
      - ``uacr_regfile``
      - registers and the core side of the mailbox
@@ -250,9 +254,15 @@ path q:
        between)
    * - 265
      - lane result register loaded (phase 1 of the next period)
-   * - 266 to 270
-     - combiner: arrival, lane sums with the rounding term, scaling and
-       saturation; DAC register loaded at the end of 270
+   * - 266
+     - combiner: pair sums of the other part's channels (the two lanes of the
+       arm added), registered where they leave the arm
+   * - 267
+     - combiner: the other part's pair sums registered where they arrive
+   * - 268 to 270
+     - combiner: channel sums (the arm's own two lane results, the arrived pair
+       sum and the rounding term), then scaling, then saturation; DAC register
+       loaded at the end of 270
    * - 271
      - ``dac_strobe`` (phase 7 of the next period)
    * - 128 + 4j

@@ -37,10 +37,10 @@ module uacr #(
   logic        run_ahead;
   logic [8:0]  phase_ahead;
   logic [10:0] period;
-  logic        half;
+  logic        half_ahead;
   logic [15:0] frame_index;
   logic        frame_swap;
-  logic        frame_complete;
+  logic        frame_complete_next;
 
   // writer and delay line
   logic             write_slot;
@@ -65,7 +65,11 @@ module uacr #(
   logic [7:0]             frame_addr;
   logic [LANES-1:0][63:0] frame_write_data;
 
+  // lane results and the pair sums that cross the inner corner, channels 2 and 3 going north and 0 and 1 going south
   logic [LANES-1:0][3:0][1:0][40:0] lane_result;
+  logic [1:0][1:0][41:0]            pair_north;
+  logic [1:0][1:0][41:0]            pair_south;
+  logic                             unused_strobe;
 
   // mailbox
   logic        mb_req;
@@ -78,7 +82,7 @@ module uacr #(
 
   // configuration and commit
   logic [4:0]  cfg_scale;
-  logic [15:0] cfg_frame_len;
+  logic [15:0] cfg_frame_len_next;
   logic [63:0] cfg_channel_map;
   logic        commit_armed;
   logic [2:0]  commit_fields;
@@ -120,7 +124,8 @@ module uacr #(
 
   uacr_fill u_fill (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .core_rst_n (core_rst_n),
+    .test_mode  (test_mode),
     .fill_write (fill_write),
     .fill_addr  (fill_addr),
     .fill_end   (fill_end),
@@ -128,27 +133,29 @@ module uacr #(
   );
 
   uacr_sequencer u_sequencer (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .fill_end       (fill_end),
-    .cfg_frame_len  (cfg_frame_len),
-    .frame_complete (frame_complete),
-    .run            (run),
-    .phase          (phase),
-    .run_ahead      (run_ahead),
-    .phase_ahead    (phase_ahead),
-    .period         (period),
-    .half           (half),
-    .frame_index    (frame_index),
-    .frame_swap     (frame_swap),
-    .ev_set_start   (ev_set_start),
-    .ev_frame_swap  (ev_frame_swap),
-    .ev_frame_late  (ev_frame_late)
+    .clk                 (clk),
+    .core_rst_n          (core_rst_n),
+    .test_mode           (test_mode),
+    .fill_end            (fill_end),
+    .frame_len_next      (cfg_frame_len_next),
+    .frame_complete_next (frame_complete_next),
+    .run                 (run),
+    .phase               (phase),
+    .run_ahead           (run_ahead),
+    .phase_ahead         (phase_ahead),
+    .period              (period),
+    .half_ahead          (half_ahead),
+    .frame_index         (frame_index),
+    .frame_swap          (frame_swap),
+    .ev_set_start        (ev_set_start),
+    .ev_frame_swap       (ev_frame_swap),
+    .ev_frame_late       (ev_frame_late)
   );
 
   uacr_writer u_writer (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .core_rst_n     (core_rst_n),
+    .test_mode      (test_mode),
     .run            (run),
     .run_ahead      (run_ahead),
     .phase          (phase),
@@ -162,7 +169,8 @@ module uacr #(
 
   uacr_tracker u_tracker (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .core_rst_n     (core_rst_n),
+    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .run            (run),
     .phase          (phase),
@@ -186,7 +194,8 @@ module uacr #(
 
   uacr_delay_line u_delay_line (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .core_rst_n      (core_rst_n),
+    .test_mode       (test_mode),
     .period          (period),
     .fill_write      (fill_write),
     .fill_addr       (fill_addr),
@@ -205,7 +214,8 @@ module uacr #(
 
   uacr_farrow u_farrow (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .core_rst_n      (core_rst_n),
+    .test_mode       (test_mode),
     .scan_en         (scan_en),
     .sample_data     (sample_data),
     .sample_valid    (sample_valid),
@@ -222,11 +232,12 @@ module uacr #(
       .LANE (2'(i))
     ) u_lane (
       .clk          (clk),
-      .rst_n        (core_rst_n),
+      .core_rst_n   (core_rst_n),
+      .test_mode    (test_mode),
       .scan_en      (scan_en),
       .run_ahead    (run_ahead),
       .phase_ahead  (phase_ahead),
-      .half         (half),
+      .half_ahead   (half_ahead),
       .frame_index  (frame_index),
       .channel_map  (cfg_channel_map[16*i+15:16*i]),
       .fill_write   (fill_write),
@@ -244,66 +255,93 @@ module uacr #(
   uacr_loader #(
     .LANES (LANES)
   ) u_loader (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .run            (run),
-    .run_ahead      (run_ahead),
-    .phase          (phase),
-    .frame_swap     (frame_swap),
-    .frame_valid    (frame_valid),
-    .frame_data     (frame_data),
-    .frame_last     (frame_last),
-    .frame_ready    (frame_ready),
-    .frame_complete (frame_complete),
-    .write_valid    (frame_write),
-    .write_addr     (frame_addr),
-    .write_data     (frame_write_data),
-    .ev_frame_short (ev_frame_short),
-    .ev_frame_long  (ev_frame_long)
+    .clk                 (clk),
+    .core_rst_n          (core_rst_n),
+    .test_mode           (test_mode),
+    .run                 (run),
+    .run_ahead           (run_ahead),
+    .phase               (phase),
+    .frame_swap          (frame_swap),
+    .frame_valid         (frame_valid),
+    .frame_data          (frame_data),
+    .frame_last          (frame_last),
+    .frame_ready         (frame_ready),
+    .frame_complete_next (frame_complete_next),
+    .write_valid         (frame_write),
+    .write_addr          (frame_addr),
+    .write_data          (frame_write_data),
+    .ev_frame_short      (ev_frame_short),
+    .ev_frame_long       (ev_frame_long)
   );
 
+  // combiner parts beside the DAC pins of their arm: channels 0 and 1 and the strobe in the southeast arm with lanes
+  // 0 and 1, channels 2 and 3 in the northwest arm with lanes 2 and 3
   uacr_combiner #(
-    .LANES (LANES)
-  ) u_combiner (
+    .CHANNEL_BASE (0),
+    .STROBE       (1'b1)
+  ) u_combiner_se (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .core_rst_n  (core_rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .run_ahead   (run_ahead),
     .phase_ahead (phase_ahead),
     .cfg_scale   (cfg_scale),
-    .lane_result (lane_result),
-    .dac_data    (dac_data),
+    .lane_result (lane_result[1:0]),
+    .pair_in     (pair_south),
+    .pair_out    (pair_north),
+    .dac_data    (dac_data[63:0]),
     .dac_strobe  (dac_strobe)
   );
 
+  uacr_combiner #(
+    .CHANNEL_BASE (2),
+    .STROBE       (1'b0)
+  ) u_combiner_nw (
+    .clk         (clk),
+    .core_rst_n  (core_rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .run_ahead   (run_ahead),
+    .phase_ahead (phase_ahead),
+    .cfg_scale   (cfg_scale),
+    .lane_result (lane_result[3:2]),
+    .pair_in     (pair_north),
+    .pair_out    (pair_south),
+    .dac_data    (dac_data[127:64]),
+    .dac_strobe  (unused_strobe)
+  );
+
   uacr_regfile u_regfile (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .mb_req          (mb_req),
-    .mb_write        (mb_write),
-    .mb_addr         (mb_addr),
-    .mb_wdata        (mb_wdata),
-    .mb_ack          (mb_ack),
-    .mb_rdata        (mb_rdata),
-    .core_busy       (core_busy),
-    .fill_done       (fill_done),
-    .cfg_scale       (cfg_scale),
-    .cfg_frame_len   (cfg_frame_len),
-    .cfg_channel_map (cfg_channel_map),
-    .commit_armed    (commit_armed),
-    .commit_fields   (commit_fields),
-    .commit_path     (commit_path),
-    .commit_delay    (commit_delay),
-    .commit_rate     (commit_rate),
-    .commit_step     (commit_step),
-    .commit_applied  (commit_applied),
-    .ev_tx_underrun  (ev_tx_underrun),
-    .ev_frame_short  (ev_frame_short),
-    .ev_frame_long   (ev_frame_long),
-    .ev_frame_late   (ev_frame_late),
-    .ev_delay_limit  (ev_delay_limit),
-    .ev_rate_limit   (ev_rate_limit),
-    .ev_set_start    (ev_set_start),
-    .ev_frame_swap   (ev_frame_swap)
+    .clk                (clk),
+    .core_rst_n         (core_rst_n),
+    .test_mode          (test_mode),
+    .mb_req             (mb_req),
+    .mb_write           (mb_write),
+    .mb_addr            (mb_addr),
+    .mb_wdata           (mb_wdata),
+    .mb_ack             (mb_ack),
+    .mb_rdata           (mb_rdata),
+    .core_busy          (core_busy),
+    .fill_done          (fill_done),
+    .cfg_scale          (cfg_scale),
+    .cfg_frame_len_next (cfg_frame_len_next),
+    .cfg_channel_map    (cfg_channel_map),
+    .commit_armed       (commit_armed),
+    .commit_fields      (commit_fields),
+    .commit_path        (commit_path),
+    .commit_delay       (commit_delay),
+    .commit_rate        (commit_rate),
+    .commit_step        (commit_step),
+    .commit_applied     (commit_applied),
+    .ev_tx_underrun     (ev_tx_underrun),
+    .ev_frame_short     (ev_frame_short),
+    .ev_frame_long      (ev_frame_long),
+    .ev_frame_late      (ev_frame_late),
+    .ev_delay_limit     (ev_delay_limit),
+    .ev_rate_limit      (ev_rate_limit),
+    .ev_set_start       (ev_set_start),
+    .ev_frame_swap      (ev_frame_swap)
   );
 
   uacr_ring_node #(

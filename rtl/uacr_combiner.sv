@@ -1,28 +1,46 @@
 module uacr_combiner
   import uacr_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int CHANNEL_BASE = 0,
+  parameter bit STROBE = 1'b0
 ) (
-  input  logic                             clk,
-  input  logic                             rst_n,
-  input  logic                             run_ahead,
-  input  logic [8:0]                       phase_ahead,
-  input  logic [4:0]                       cfg_scale,
-  input  logic [LANES-1:0][3:0][1:0][40:0] lane_result,
-  output logic [127:0]                     dac_data,
-  output logic                             dac_strobe
+  input  logic                       clk,
+  input  logic                       core_rst_n,
+  input  logic                       test_mode,
+  input  logic                       scan_en,
+  input  logic                       run_ahead,
+  input  logic [8:0]                 phase_ahead,
+  input  logic [4:0]                 cfg_scale,
+  input  logic [1:0][3:0][1:0][40:0] lane_result,
+  input  logic [1:0][1:0][41:0]      pair_in,
+  output logic [1:0][1:0][41:0]      pair_out,
+  output logic [63:0]                dac_data,
+  output logic                       dac_strobe
 );
 
-  logic       run;
-  logic [8:0] phase;
-  logic       started;
-  logic [4:0] scale_set;
-  logic [4:0] scale_use;
-  logic       dac_load;
-  logic [LANES-1:0][7:0][40:0] arrival;
-  logic [1:0]                  step;
-  logic signed [43:0]          bias;
-  logic [5:0][15:0]            staged;
+  // the other arm's two channels
+  localparam int OTHER_BASE = 2 - CHANNEL_BASE;
+
+  logic                  rst_n;
+  logic                  run;
+  logic [8:0]            phase;
+  logic                  started;
+  logic [4:0]            scale_set;
+  logic [4:0]            scale_use;
+  logic                  pipe_load;
+  logic                  gclk;
+  logic                  dac_load;
+  logic signed [43:0]    bias;
+  logic [28:0]           above;
+  logic [1:0][1:0][15:0] saturated;
+
+  // local reset release
+  uacr_reset_sync u_reset (
+    .clk       (clk),
+    .rst_n_pin (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (rst_n)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -53,75 +71,87 @@ module uacr_combiner
 
   assign dac_load = run & started & (phase == PHASE_DAC_LOAD);
 
-  always_ff @(posedge clk) begin
-    arrival <= lane_result;
-  end
+  // The lane results hold from phase 2 to phase 1 of the next period, so the stages between them and the DAC
+  // registers are clocked only in phases 2 to 5 and need no reset. Nothing reaches the DAC registers before started.
+  assign pipe_load = run & (phase > PHASE_RESULT) & (phase < PHASE_DAC_LOAD);
 
-  // eight sums (channel c, part p as 2c + p) in three steps of three datapaths
-  always_comb begin
-    step = 2'd2;
-    if (phase == PHASE_RESULT + 9'd2) begin
-      step = 2'd0;
-    end else if (phase == PHASE_RESULT + 9'd3) begin
-      step = 2'd1;
-    end
+  uacr_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (pipe_load),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  // sum bits that must all equal the sign for the scaled value to fit in 16 bits
+  for (genvar b = 0; b < 29; b++) begin : gen_above
+    assign above[b] = 5'(b) >= scale_use;
   end
 
   assign bias = (scale_use == 5'd0) ? 44'sd0 : 44'sd1 <<< (scale_use - 5'd1);
 
-  for (genvar d = 0; d < 3; d++) begin : gen_path
-    localparam int THIRD = (d < 2) ? d + 6 : d;
+  // pair sums of the other arm's channels, leaving at phase 2
+  for (genvar k = 0; k < 2; k++) begin : gen_pair
+    for (genvar p = 0; p < 2; p++) begin : gen_part
+      logic signed [41:0] departure;
 
-    logic signed [43:0] total;
-    logic signed [43:0] rounded;
-    logic [15:0]        value;
+      always_ff @(posedge gclk) begin
+        departure <= 42'($signed(lane_result[0][OTHER_BASE+k][p])) + 42'($signed(lane_result[1][OTHER_BASE+k][p]));
+      end
 
-    // sum of the lanes and the rounding term
-    always_comb begin
-      total = bias;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (step == 2'd0) begin
-          total = total + 44'($signed(arrival[lane][d]));
-        end else if (step == 2'd1) begin
-          total = total + 44'($signed(arrival[lane][d+3]));
-        end else if (d < 2) begin
-          total = total + 44'($signed(arrival[lane][THIRD]));
-        end
+      assign pair_out[k][p] = departure;
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : gen_channel
+    for (genvar p = 0; p < 2; p++) begin : gen_part
+      logic signed [41:0] arrival;
+      logic signed [43:0] total;
+      logic [46:0]        shifted;
+      logic [15:0]        scaled;
+      logic               outside;
+      logic               negative;
+
+      // other arm's pair sum, arriving at phase 3
+      always_ff @(posedge gclk) begin
+        arrival <= $signed(pair_in[k][p]);
+      end
+
+      // The arm's own lanes go straight into the channel sum, because their results hold through the period, so
+      // only the pair sums that cross the corner have a register of their own. Sum and rounding term at phase 4,
+      // scaled at phase 5.
+      assign shifted = {{3{total[43]}}, total};
+
+      always_ff @(posedge gclk) begin
+        total <= 44'($signed(lane_result[0][CHANNEL_BASE+k][p])) + 44'($signed(lane_result[1][CHANNEL_BASE+k][p]))
+                 + 44'(arrival) + bias;
+        scaled <= shifted[6'(scale_use)+:16];
+        outside <= |((total[43:15] ^ {29{total[43]}}) & above);
+        negative <= total[43];
+      end
+
+      assign saturated[k][p] = outside ? {negative, {15{~negative}}} : scaled;
+    end
+  end
+
+  // DAC registers at phase 6, channel k in [32k+31:32k] with I low
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dac_data <= 64'd0;
+    end else if (dac_load) begin
+      dac_data <= saturated;
+    end
+  end
+
+  if (STROBE) begin : gen_strobe
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dac_strobe <= 1'b0;
+      end else begin
+        dac_strobe <= dac_load;
       end
     end
-
-    always_ff @(posedge clk) begin
-      rounded <= total;
-    end
-
-    assign value = sat16(48'(rounded >>> scale_use));
-  end
-
-  // results of the first two steps wait for the third
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      staged <= '0;
-    end else if (phase == PHASE_RESULT + 9'd3) begin
-      staged[2:0] <= {gen_path[2].value, gen_path[1].value, gen_path[0].value};
-    end else if (phase == PHASE_RESULT + 9'd4) begin
-      staged[5:3] <= {gen_path[2].value, gen_path[1].value, gen_path[0].value};
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dac_data <= 128'd0;
-    end else if (dac_load) begin
-      dac_data <= {gen_path[1].value, gen_path[0].value, staged};
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dac_strobe <= 1'b0;
-    end else begin
-      dac_strobe <= dac_load;
-    end
+  end else begin : gen_no_strobe
+    assign dac_strobe = 1'b0;
   end
 
 endmodule

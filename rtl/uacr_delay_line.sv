@@ -1,6 +1,7 @@
 module uacr_delay_line (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             core_rst_n,
+  input  logic             test_mode,
   input  logic [10:0]      period,
   input  logic             fill_write,
   input  logic [8:0]       fill_addr,
@@ -17,6 +18,7 @@ module uacr_delay_line (
   output logic [4:0]       sample_slot
 );
 
+  logic        rst_n;
   logic [10:0] first_sample;
   logic [1:0]  rotation;
   logic [8:0]  row;
@@ -27,6 +29,14 @@ module uacr_delay_line (
   logic [2:0][1:0]  rotation_pipe;
   logic [2:0][15:0] mu_pipe;
   logic [2:0][4:0]  slot_pipe;
+
+  // local reset release
+  uacr_reset_sync u_reset (
+    .clk       (clk),
+    .rst_n_pin (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (rst_n)
+  );
 
   // samples i-1 to i+2, one in each bank
   assign first_sample = pointer_sample - 11'd1;
@@ -76,19 +86,19 @@ module uacr_delay_line (
     );
   end
 
-  // fraction and rotation travel with the read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe <= '0;
-      rotation_pipe <= '0;
-      mu_pipe <= '0;
-      slot_pipe <= '0;
     end else begin
       valid_pipe <= {valid_pipe[1:0], pointer_valid};
-      rotation_pipe <= {rotation_pipe[1:0], rotation};
-      mu_pipe <= {mu_pipe[1:0], pointer_mu};
-      slot_pipe <= {slot_pipe[1:0], pointer_slot};
     end
+  end
+
+  // fraction and rotation travel with the read
+  always_ff @(posedge clk) begin
+    rotation_pipe <= {rotation_pipe[1:0], rotation};
+    mu_pipe <= {mu_pipe[1:0], pointer_mu};
+    slot_pipe <= {slot_pipe[1:0], pointer_slot};
   end
 
   assign sample_valid = valid_pipe[2];

@@ -2,7 +2,8 @@ module uacr_farrow
   import uacr_pkg::*;
 (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             core_rst_n,
+  input  logic             test_mode,
   input  logic             scan_en,
   input  logic [3:0][31:0] sample_data,
   input  logic             sample_valid,
@@ -23,12 +24,22 @@ module uacr_farrow
   localparam int W_B1 = 22;
   localparam int W_B0 = 22;
 
+  logic              rst_n;
   logic [STAGES-1:0] valid;
   logic [STAGES-1:0] stage_load;
   logic [STAGES-1:0] gclk;
 
+  // local reset release
+  uacr_reset_sync u_reset (
+    .clk       (clk),
+    .rst_n_pin (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (rst_n)
+  );
+
   assign stage_load = {valid[STAGES-2:0], sample_valid};
 
+  // only the valid bits are reset, because every stage is loaded before its valid bit rises
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
@@ -55,10 +66,8 @@ module uacr_farrow
       .gclk        (gclk[s])
     );
 
-    always_ff @(posedge gclk[s] or negedge rst_n) begin
-      if (!rst_n) begin
-        slot <= 5'd0;
-      end else if (stage_load[s]) begin
+    always_ff @(posedge gclk[s]) begin
+      if (stage_load[s]) begin
         slot <= slot_in;
       end
     end
@@ -74,10 +83,8 @@ module uacr_farrow
       assign mu_in = gen_mu[s-1].mu;
     end
 
-    always_ff @(posedge gclk[s] or negedge rst_n) begin
-      if (!rst_n) begin
-        mu <= 16'd0;
-      end else if (stage_load[s]) begin
+    always_ff @(posedge gclk[s]) begin
+      if (stage_load[s]) begin
         mu <= mu_in;
       end
     end
@@ -123,8 +130,8 @@ module uacr_farrow
     logic signed [W_A0-1:0]  a0_6;
     logic signed [W_B1+16:0] h3_product;
     logic signed [W_B0-1:0]  b0;
-    logic signed [W_B0+16:0] scale_low;
-    logic signed [W_B0+16:0] scale_high;
+    logic signed [W_B0+6:0]  b0_85;
+    logic signed [W_B0-1:0]  b0_8;
     logic signed [W_B0+24:0] scaled;
     logic [15:0]             y;
     logic [15:0]             y_q;
@@ -134,13 +141,8 @@ module uacr_farrow
     end
 
     // rotation
-    always_ff @(posedge gclk[0] or negedge rst_n) begin
-      if (!rst_n) begin
-        x_m1 <= 16'sd0;
-        x_0 <= 16'sd0;
-        x_1 <= 16'sd0;
-        x_2 <= 16'sd0;
-      end else if (stage_load[0]) begin
+    always_ff @(posedge gclk[0]) begin
+      if (stage_load[0]) begin
         x_m1 <= sample[sample_rotation];
         x_0 <= sample[sample_rotation + 2'd1];
         x_1 <= sample[sample_rotation + 2'd2];
@@ -154,13 +156,8 @@ module uacr_farrow
     assign x_1_wide = 22'(x_1);
     assign x_2_wide = 22'(x_2);
 
-    always_ff @(posedge gclk[1] or negedge rst_n) begin
-      if (!rst_n) begin
-        a3 <= '0;
-        a2_1 <= '0;
-        a1_1 <= '0;
-        a0_1 <= '0;
-      end else if (stage_load[1]) begin
+    always_ff @(posedge gclk[1]) begin
+      if (stage_load[1]) begin
         a3 <= W_A3'(x_2_wide - x_m1_wide + 22'sd3 * (x_0_wide - x_1_wide));
         a2_1 <= W_A2'(22'sd3 * (x_m1_wide + x_1_wide) - 22'sd6 * x_0_wide);
         a1_1 <= W_A1'(22'sd6 * x_1_wide - 22'sd2 * x_m1_wide - 22'sd3 * x_0_wide - x_2_wide);
@@ -169,14 +166,8 @@ module uacr_farrow
     end
 
     // first Horner step, partial products on the two bytes of mu
-    always_ff @(posedge gclk[2] or negedge rst_n) begin
-      if (!rst_n) begin
-        h1_low <= '0;
-        h1_high <= '0;
-        a2_2 <= '0;
-        a1_2 <= '0;
-        a0_2 <= '0;
-      end else if (stage_load[2]) begin
+    always_ff @(posedge gclk[2]) begin
+      if (stage_load[2]) begin
         h1_low <= (W_A3+9)'(a3) * (W_A3+9)'($signed({1'b0, gen_mu[1].mu[7:0]}));
         h1_high <= (W_A3+9)'(a3) * (W_A3+9)'($signed({1'b0, gen_mu[1].mu[15:8]}));
         a2_2 <= a2_1;
@@ -187,12 +178,8 @@ module uacr_farrow
 
     assign h1_product = ((W_A3+17)'(h1_high) <<< 8) + (W_A3+17)'(h1_low);
 
-    always_ff @(posedge gclk[3] or negedge rst_n) begin
-      if (!rst_n) begin
-        b2 <= '0;
-        a1_3 <= '0;
-        a0_3 <= '0;
-      end else if (stage_load[3]) begin
+    always_ff @(posedge gclk[3]) begin
+      if (stage_load[3]) begin
         b2 <= W_B2'(a2_2) + W_B2'(h1_product >>> 16);
         a1_3 <= a1_2;
         a0_3 <= a0_2;
@@ -200,13 +187,8 @@ module uacr_farrow
     end
 
     // second Horner step
-    always_ff @(posedge gclk[4] or negedge rst_n) begin
-      if (!rst_n) begin
-        h2_low <= '0;
-        h2_high <= '0;
-        a1_4 <= '0;
-        a0_4 <= '0;
-      end else if (stage_load[4]) begin
+    always_ff @(posedge gclk[4]) begin
+      if (stage_load[4]) begin
         h2_low <= (W_B2+9)'(b2) * (W_B2+9)'($signed({1'b0, gen_mu[3].mu[7:0]}));
         h2_high <= (W_B2+9)'(b2) * (W_B2+9)'($signed({1'b0, gen_mu[3].mu[15:8]}));
         a1_4 <= a1_3;
@@ -216,23 +198,16 @@ module uacr_farrow
 
     assign h2_product = ((W_B2+17)'(h2_high) <<< 8) + (W_B2+17)'(h2_low);
 
-    always_ff @(posedge gclk[5] or negedge rst_n) begin
-      if (!rst_n) begin
-        b1 <= '0;
-        a0_5 <= '0;
-      end else if (stage_load[5]) begin
+    always_ff @(posedge gclk[5]) begin
+      if (stage_load[5]) begin
         b1 <= W_B1'(a1_4) + W_B1'(h2_product >>> 16);
         a0_5 <= a0_4;
       end
     end
 
     // third Horner step
-    always_ff @(posedge gclk[6] or negedge rst_n) begin
-      if (!rst_n) begin
-        h3_low <= '0;
-        h3_high <= '0;
-        a0_6 <= '0;
-      end else if (stage_load[6]) begin
+    always_ff @(posedge gclk[6]) begin
+      if (stage_load[6]) begin
         h3_low <= (W_B1+9)'(b1) * (W_B1+9)'($signed({1'b0, gen_mu[5].mu[7:0]}));
         h3_high <= (W_B1+9)'(b1) * (W_B1+9)'($signed({1'b0, gen_mu[5].mu[15:8]}));
         a0_6 <= a0_5;
@@ -241,32 +216,25 @@ module uacr_farrow
 
     assign h3_product = ((W_B1+17)'(h3_high) <<< 8) + (W_B1+17)'(h3_low);
 
-    always_ff @(posedge gclk[7] or negedge rst_n) begin
-      if (!rst_n) begin
-        b0 <= '0;
-      end else if (stage_load[7]) begin
+    always_ff @(posedge gclk[7]) begin
+      if (stage_load[7]) begin
         b0 <= W_B0'(a0_6) + W_B0'(h3_product >>> 16);
       end
     end
 
-    // 1/6 as 43,691 / 2^18, rounding term folded into the low half
-    always_ff @(posedge gclk[8] or negedge rst_n) begin
-      if (!rst_n) begin
-        scale_low <= '0;
-        scale_high <= '0;
-      end else if (stage_load[8]) begin
-        scale_low <= (W_B0+17)'(b0) * (W_B0+17)'($signed({1'b0, SIXTH[7:0]})) + (W_B0+17)'(131072);
-        scale_high <= (W_B0+17)'(b0) * (W_B0+17)'($signed({1'b0, SIXTH[15:8]}));
+    // 1/6 as 43,691 / 2^18 = (85 x 514 + 1) / 2^18, with 85 x b0 in this stage and the rest in the next
+    always_ff @(posedge gclk[8]) begin
+      if (stage_load[8]) begin
+        b0_85 <= (W_B0+7)'(b0) + ((W_B0+7)'(b0) <<< 2) + ((W_B0+7)'(b0) <<< 4) + ((W_B0+7)'(b0) <<< 6);
+        b0_8 <= b0;
       end
     end
 
-    assign scaled = ((W_B0+25)'(scale_high) <<< 8) + (W_B0+25)'(scale_low);
+    assign scaled = ((W_B0+25)'(b0_85) <<< 9) + ((W_B0+25)'(b0_85) <<< 1) + (W_B0+25)'(b0_8) + (W_B0+25)'(131072);
     assign y = sat16(48'(scaled >>> 18));
 
-    always_ff @(posedge gclk[9] or negedge rst_n) begin
-      if (!rst_n) begin
-        y_q <= 16'd0;
-      end else if (stage_load[9]) begin
+    always_ff @(posedge gclk[9]) begin
+      if (stage_load[9]) begin
         y_q <= y;
       end
     end

@@ -2,7 +2,8 @@ module uacr_fill
   import uacr_pkg::*;
 (
   input  logic       clk,
-  input  logic       rst_n,
+  input  logic       core_rst_n,
+  input  logic       test_mode,
   output logic       fill_write,
   output logic [8:0] fill_addr,
   output logic       fill_end,
@@ -11,7 +12,16 @@ module uacr_fill
 
   localparam logic [9:0] COUNT_END = 10'(FILL_WORDS + FILL_TAIL);
 
+  logic       rst_n;
   logic [9:0] count;
+
+  // local reset release
+  uacr_reset_sync u_reset (
+    .clk       (clk),
+    .rst_n_pin (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (rst_n)
+  );
 
   // word counter, then a short tail for the writes in flight
   always_ff @(posedge clk or negedge rst_n) begin

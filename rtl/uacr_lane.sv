@@ -4,11 +4,12 @@ module uacr_lane
   parameter logic [1:0] LANE = 2'd0
 ) (
   input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                  core_rst_n,
+  input  logic                  test_mode,
   input  logic                  scan_en,
   input  logic                  run_ahead,
   input  logic [8:0]            phase_ahead,
-  input  logic                  half,
+  input  logic                  half_ahead,
   input  logic [15:0]           frame_index,
   input  logic [15:0]           channel_map,
   input  logic                  fill_write,
@@ -22,9 +23,12 @@ module uacr_lane
   output logic [3:0][1:0][40:0] result
 );
 
+  logic        rst_n;
+
   // arrival registers
   logic        run;
   logic [8:0]  phase;
+  logic        half;
   logic [15:0] index;
   logic        fill_l;
   logic [8:0]  fill_addr_l;
@@ -68,32 +72,39 @@ module uacr_lane
   logic signed [40:0] total_i;
   logic signed [40:0] total_q;
 
+  // local reset release
+  uacr_reset_sync u_reset (
+    .clk       (clk),
+    .rst_n_pin (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (rst_n)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
       phase <= 9'd0;
-      index <= 16'd0;
+      half <= 1'b0;
       fill_l <= 1'b0;
-      fill_addr_l <= 9'd0;
       farrow_valid_l <= 1'b0;
-      farrow_path_l <= 3'd0;
       frame_write_l <= 1'b0;
-      frame_addr_l <= 8'd0;
     end else begin
       run <= run_ahead;
       phase <= phase_ahead;
-      index <= frame_index;
+      half <= half_ahead;
       fill_l <= fill_write;
-      fill_addr_l <= fill_addr;
       farrow_valid_l <= farrow_valid & (farrow_slot[1:0] == LANE);
-      farrow_path_l <= farrow_slot[4:2];
       frame_write_l <= frame_write;
-      frame_addr_l <= frame_addr;
     end
   end
 
+  // addresses and data, used only behind the strobes above
   always_ff @(posedge clk) begin
+    index <= frame_index;
+    fill_addr_l <= fill_addr;
+    farrow_path_l <= farrow_slot[4:2];
     farrow_data_l <= farrow_data;
+    frame_addr_l <= frame_addr;
     frame_data_l <= frame_data;
   end
 
@@ -116,7 +127,6 @@ module uacr_lane
   assign tap_read = run & ~phase[8];
   assign tap = phase[7:0];
 
-  // the half bit comes straight from the sequencer, because the read at phase 0 follows the boundary at once
   always_comb begin
     gain_req = 1'b1;
     gain_we = 1'b1;
@@ -171,13 +181,14 @@ module uacr_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
-      path <= '0;
-      first <= '0;
     end else begin
       valid <= {valid[5:0], tap_read};
-      path <= {path[5:0], tap[7:5]};
-      first <= {first[5:0], tap == 8'd0};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    path <= {path[5:0], tap[7:5]};
+    first <= {first[5:0], tap == 8'd0};
   end
 
   // gain interpolation, then the complex product, for I and Q
@@ -257,11 +268,10 @@ module uacr_lane
       .gclk        (gclk)
     );
 
-    always_ff @(posedge gclk or negedge rst_n) begin
-      if (!rst_n) begin
-        acc_i <= 41'd0;
-        acc_q <= 41'd0;
-      end else if (load) begin
+    // The first tap of every set loads all four accumulators, so they need no reset. The result that they give in
+    // period 0 is never taken into an output set.
+    always_ff @(posedge gclk) begin
+      if (load) begin
         acc_i <= mine ? total_i : 41'd0;
         acc_q <= mine ? total_q : 41'd0;
       end
@@ -271,11 +281,8 @@ module uacr_lane
     assign accumulator_q[c] = acc_q;
 
     // result register, leaves the lane at phase 1
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        result_i <= 41'd0;
-        result_q <= 41'd0;
-      end else if (run && phase == PHASE_RESULT) begin
+    always_ff @(posedge clk) begin
+      if (run && phase == PHASE_RESULT) begin
         result_i <= acc_i;
         result_q <= acc_q;
       end

@@ -4,7 +4,8 @@ module uacr_loader
   parameter int LANES = 4
 ) (
   input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                  core_rst_n,
+  input  logic                  test_mode,
   input  logic                  run,
   input  logic                  run_ahead,
   input  logic [8:0]            phase,
@@ -13,7 +14,7 @@ module uacr_loader
   input  logic [63:0]           frame_data,
   input  logic                  frame_last,
   output logic                  frame_ready,
-  output logic                  frame_complete,
+  output logic                  frame_complete_next,
   output logic                  write_valid,
   output logic [7:0]            write_addr,
   output logic [LANES-1:0][63:0] write_data,
@@ -30,6 +31,7 @@ module uacr_loader
   logic [ENTRIES-1:0][7:0]             entry_addr;
   logic [ENTRIES-1:0]                  entry_last;
 
+  logic       rst_n;
   logic [9:0] word;
   logic [1:0] position;
   logic [7:0] group;
@@ -57,11 +59,20 @@ module uacr_loader
   logic       window_end;
   logic       write_last;
   logic       written_last;
+  logic       frame_complete;
 
   logic       pending_next;
   logic [2:0] write_ptr_next;
   logic [2:0] free_ptr_next;
   logic [2:0] occupied_next;
+
+  // local reset release
+  uacr_reset_sync u_reset (
+    .clk       (clk),
+    .rst_n_pin (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (rst_n)
+  );
 
   // word w goes to lane w mod LANES at address w div LANES
   assign position = 2'(word % 10'(LANES));
@@ -103,27 +114,23 @@ module uacr_loader
     end
   end
 
-  // input register at the port, then the word goes into its entry
-  always_ff @(posedge clk) begin
-    input_data <= frame_data;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_store <= 1'b0;
-      input_entry <= 2'd0;
-      input_position <= 2'd0;
-      input_group <= 8'd0;
-      input_last <= 1'b0;
       stored_ptr <= 3'd0;
     end else begin
       input_store <= take;
-      input_entry <= write_ptr[1:0];
-      input_position <= position;
-      input_group <= group;
-      input_last <= last_word;
       stored_ptr <= write_ptr;
     end
+  end
+
+  // input register at the port, then the word goes into its entry
+  always_ff @(posedge clk) begin
+    input_data <= frame_data;
+    input_entry <= write_ptr[1:0];
+    input_position <= position;
+    input_group <= group;
+    input_last <= last_word;
   end
 
   // a dropped word stays in an entry that is never committed
@@ -142,19 +149,15 @@ module uacr_loader
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
-      write_addr <= 8'd0;
-      write_last <= 1'b0;
     end else begin
       write_valid <= dispatch;
-      if (dispatch) begin
-        write_addr <= entry_addr[read_ptr[1:0]];
-        write_last <= entry_last[read_ptr[1:0]];
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (dispatch) begin
+      write_addr <= entry_addr[read_ptr[1:0]];
+      write_last <= entry_last[read_ptr[1:0]];
       write_data <= entry_data[read_ptr[1:0]];
     end
   end
@@ -185,17 +188,15 @@ module uacr_loader
   end
 
   // frame complete once its last group is in the gain memories
+  assign frame_complete_next = frame_swap ? 1'b0 : frame_complete | written_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       written_last <= 1'b0;
       frame_complete <= 1'b0;
     end else begin
       written_last <= write_valid & write_last;
-      if (frame_swap) begin
-        frame_complete <= 1'b0;
-      end else if (written_last) begin
-        frame_complete <= 1'b1;
-      end
+      frame_complete <= frame_complete_next;
     end
   end
 

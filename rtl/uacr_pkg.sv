@@ -22,9 +22,6 @@ package uacr_pkg;
   localparam logic [31:0] POINTER_RESET = 32'hFFC0_0000;
   localparam logic [31:0] RATE_RESET = 32'h4000_0000;
 
-  // 1/6 scaling of the Farrow result
-  localparam logic [15:0] SIXTH = 16'd43691;
-
   function automatic logic [15:0] sat16(input logic signed [47:0] value);
     logic [15:0] result;
     if (value > 48'sd32767) begin

@@ -1,6 +1,7 @@
 module uacr_regfile (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
   input  logic        mb_req,
   input  logic        mb_write,
   input  logic [7:0]  mb_addr,
@@ -10,7 +11,7 @@ module uacr_regfile (
   output logic        core_busy,
   input  logic        fill_done,
   output logic [4:0]  cfg_scale,
-  output logic [15:0] cfg_frame_len,
+  output logic [15:0] cfg_frame_len_next,
   output logic [63:0] cfg_channel_map,
   output logic        commit_armed,
   output logic [2:0]  commit_fields,
@@ -56,6 +57,7 @@ module uacr_regfile (
   } serve_state_t;
 
   serve_state_t serve_state_q;
+  logic         rst_n;
   logic         request_sync;
   logic         request_seen_low_q;
   logic         request_dropped_q;
@@ -82,6 +84,14 @@ module uacr_regfile (
   logic [31:0]  set_count_q;
   logic [15:0]  frame_count_q;
   logic         first_period_cycle;
+
+  // local reset release
+  uacr_reset_sync u_reset (
+    .clk       (clk),
+    .rst_n_pin (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (rst_n)
+  );
 
   // request synchronizer, starts high so that a request cut by a reset is never served
   uacr_sync #(
@@ -199,7 +209,6 @@ module uacr_regfile (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_q <= 5'd15;
-      frame_len_q <= 16'd480;
       channel_map_lo_q <= 32'he4e4_e4e4;
       channel_map_hi_q <= 32'he4e4_e4e4;
       path_sel_q <= 5'd0;
@@ -209,7 +218,6 @@ module uacr_regfile (
     end else if (write_strobe) begin
       case (command_addr_q)
         ADDR_SCALE: scale_q <= command_wdata_q[4:0];
-        ADDR_FRAME_LEN: frame_len_q <= command_wdata_q[15:0];
         ADDR_CHANNEL_MAP_LO: channel_map_lo_q <= command_wdata_q;
         ADDR_CHANNEL_MAP_HI: channel_map_hi_q <= command_wdata_q;
         ADDR_PATH_SEL: path_sel_q <= command_wdata_q[4:0];
@@ -221,8 +229,19 @@ module uacr_regfile (
     end
   end
 
+  // the sequencer decides the frame boundary on the length that the register will hold in the next cycle
+  assign cfg_frame_len_next = (write_strobe && (command_addr_q == ADDR_FRAME_LEN)) ? command_wdata_q[15:0]
+                                                                                    : frame_len_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_len_q <= 16'd480;
+    end else begin
+      frame_len_q <= cfg_frame_len_next;
+    end
+  end
+
   assign cfg_scale = scale_q;
-  assign cfg_frame_len = frame_len_q;
   assign cfg_channel_map = {channel_map_hi_q, channel_map_lo_q};
 
   // commit

@@ -2,7 +2,8 @@ module uacr_tracker
   import uacr_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic        run,
   input  logic [8:0]  phase,
@@ -23,6 +24,8 @@ module uacr_tracker
   output logic [15:0] pointer_mu,
   output logic [4:0]  pointer_slot
 );
+
+  logic        rst_n;
 
   // memory port
   logic        mem_req;
@@ -93,6 +96,14 @@ module uacr_tracker
   logic        c_commit;
   logic [4:0]  c_path;
 
+  // local reset release
+  uacr_reset_sync u_reset (
+    .clk       (clk),
+    .rst_n_pin (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (rst_n)
+  );
+
   // Farrow pass, slot j at phase 8 + j reads path 8 (j mod 4) + j div 4
   assign pointer_offset = phase - PHASE_POINTER_READ;
   assign pointer_read = run & (pointer_offset < 9'd32);
@@ -154,23 +165,24 @@ module uacr_tracker
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer_pipe <= '0;
-      pointer_slot_pipe <= '0;
       update_pipe <= '0;
-      update_path_pipe <= '0;
       load_b <= 1'b0;
       load_c <= 1'b0;
       write_state <= 1'b0;
       write_step <= 1'b0;
     end else begin
       pointer_pipe <= {pointer_pipe[1:0], pointer_read};
-      pointer_slot_pipe <= {pointer_slot_pipe[1:0], pointer_offset[4:0]};
       update_pipe <= {update_pipe[1:0], read_state};
-      update_path_pipe <= {update_path_pipe[1:0], update_path};
       load_b <= load_a;
       load_c <= load_b;
       write_state <= load_c;
       write_step <= write_state;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    pointer_slot_pipe <= {pointer_slot_pipe[1:0], pointer_offset[4:0]};
+    update_path_pipe <= {update_path_pipe[1:0], update_path};
   end
 
   assign pointer_valid = pointer_pipe[2];
@@ -184,10 +196,8 @@ module uacr_tracker
     if (!rst_n) begin
       commit_taken <= 1'b0;
       commit_applied <= 1'b0;
-      sample_next <= 11'd0;
     end else begin
       if (run && phase == PHASE_UPDATE) begin
-        sample_next <= period + 11'd1;
         if (commit_armed) begin
           commit_taken <= 1'b1;
         end
@@ -195,6 +205,13 @@ module uacr_tracker
         commit_taken <= 1'b0;
       end
       commit_applied <= write_step & c_commit;
+    end
+  end
+
+  // sample number of the next period, loaded before the pass first reads it
+  always_ff @(posedge clk) begin
+    if (run && phase == PHASE_UPDATE) begin
+      sample_next <= period + 11'd1;
     end
   end
 
@@ -231,13 +248,9 @@ module uacr_tracker
     .gclk        (gclk_commit)
   );
 
-  always_ff @(posedge gclk_commit or negedge rst_n) begin
-    if (!rst_n) begin
-      commit_pointer_q <= 32'd0;
-      commit_delay_hit_q <= 1'b0;
-      commit_rate_q <= 32'd0;
-      commit_rate_hit_q <= 1'b0;
-    end else if (commit_load) begin
+  // the commit copies and the update stages have no reset, because each is loaded before anything reads it
+  always_ff @(posedge gclk_commit) begin
+    if (commit_load) begin
       commit_pointer_q <= {sample_next, 21'd0} - delay_clamped;
       commit_delay_hit_q <= delay_clamp_hit;
       commit_rate_q <= rate_clamped;
@@ -253,13 +266,8 @@ module uacr_tracker
     .gclk        (gclk_a)
   );
 
-  always_ff @(posedge gclk_a or negedge rst_n) begin
-    if (!rst_n) begin
-      a_pointer_sum <= 32'd0;
-      a_pointer_step <= 32'd0;
-      a_rate <= 32'd0;
-      a_path <= 5'd0;
-    end else if (load_a) begin
+  always_ff @(posedge gclk_a) begin
+    if (load_a) begin
       a_pointer_sum <= mem_rdata[63:32] + {9'd0, mem_rdata[31:9]};
       a_pointer_step <= {mem_rdata[63:53] + 11'd1, mem_rdata[52:32]};
       a_rate <= mem_rdata[31:0];
@@ -279,14 +287,8 @@ module uacr_tracker
     .gclk        (gclk_b)
   );
 
-  always_ff @(posedge gclk_b or negedge rst_n) begin
-    if (!rst_n) begin
-      b_pointer <= 32'd0;
-      b_delay_hit <= 1'b0;
-      b_rate_sum <= 34'd0;
-      b_step <= 32'd0;
-      b_path <= 5'd0;
-    end else if (load_b) begin
+  always_ff @(posedge gclk_b) begin
+    if (load_b) begin
       b_pointer <= distance_hit ? a_pointer_step : a_pointer_sum;
       b_delay_hit <= distance_hit;
       b_rate_sum <= {2'b00, a_rate} + {{2{mem_rdata[63]}}, mem_rdata[63:32]};
@@ -307,16 +309,8 @@ module uacr_tracker
     .gclk        (gclk_c)
   );
 
-  always_ff @(posedge gclk_c or negedge rst_n) begin
-    if (!rst_n) begin
-      c_pointer <= 32'd0;
-      c_rate <= 32'd0;
-      c_step <= 32'd0;
-      c_delay_hit <= 1'b0;
-      c_rate_hit <= 1'b0;
-      c_commit <= 1'b0;
-      c_path <= 5'd0;
-    end else if (load_c) begin
+  always_ff @(posedge gclk_c) begin
+    if (load_c) begin
       // a limit met by the update is reported even where the load replaces the field
       if (commit_here && commit_fields[0]) begin
         c_pointer <= commit_pointer_q;

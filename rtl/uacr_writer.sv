@@ -2,7 +2,8 @@ module uacr_writer
   import uacr_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
   input  logic        run,
   input  logic        run_ahead,
   input  logic [8:0]  phase,
@@ -14,10 +15,19 @@ module uacr_writer
   output logic        ev_tx_underrun
 );
 
+  logic        rst_n;
   logic        held;
   logic [31:0] hold_data;
   logic        take;
   logic        held_next;
+
+  // local reset release
+  uacr_reset_sync u_reset (
+    .clk       (clk),
+    .rst_n_pin (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (rst_n)
+  );
 
   assign take = tx_valid & tx_ready;
   assign write_slot = run & (phase == PHASE_WRITE_SLOT);
@@ -43,10 +53,9 @@ module uacr_writer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_data <= 32'd0;
-    end else if (take) begin
+  // read only while held, which the same take sets
+  always_ff @(posedge clk) begin
+    if (take) begin
       hold_data <= tx_data;
     end
   end
