@@ -1,0 +1,79 @@
+# inputs and outputs
+set design_name   [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "uacr"}]
+set platform_dir  [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/ihp-sg13g2"}]
+set sram_dir      [expr {[info exists ::env(SRAM_DIR)] ? $::env(SRAM_DIR) : "$::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram"}]
+set netlist_files [expr {[info exists ::env(SYNTH_NETLIST_FILES)] ? $::env(SYNTH_NETLIST_FILES) : "build/$design_name/synth/$design_name.v"}]
+set sdc_file      [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/$design_name.sdc"}]
+set results_dir   [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/$design_name/pnr"}]
+set reports_dir   [expr {[info exists ::env(REPORTS_DIR)] ? $::env(REPORTS_DIR) : "$results_dir/reports"}]
+set num_cores     [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+
+set sram_masters {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+
+# floorplan
+# The die is the bounding box of the L; its northeast quarter (the notch) is
+# blocked. The half side is a multiple of 30.24 um so that rows (3.78), x
+# tracks (0.48) and y tracks (0.42) all meet the inner corner.
+set target_utilization 0.62
+set half_side_step     30.24
+set die_size_override  [expr {[info exists ::env(DIE_SIZE)] ? $::env(DIE_SIZE) : ""}]
+set core_margin_x      10.08
+set core_margin_y      7.56
+set track_pitch_x      0.48
+set track_pitch_y      0.42
+set signal_layers      {Metal1 Metal5}
+set blocked_layers     {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set notch_spacing      0.21
+
+# macro keep-out in um: pin edge and the other three edges
+set halo_pin_edge   30.0
+set halo_other_edge 10.0
+set macro_edge_gap  12.0
+
+# front end: bank cluster towards the inner side of the southwest quarter,
+# tracker strip above the upper banks, band between the bank pairs
+set frontend_east_gap  150.0
+set frontend_south_gap 90.0
+set tracker_strip      150.0
+
+# dac pins from the notch's inner corner
+set dac_first_offset 20.16
+set dac_south_pitch  5.28
+set dac_west_pitch   5.04
+set dac_south_layer  Metal2
+set dac_west_layer   Metal3
+set pin_depth        1.0
+
+# power grid
+set rail_width        0.44
+set top_strap_width   2.2
+set top_strap_pitch   75.6
+set top_strap_offset  13.6
+set macro_strap_width 1.8
+set macro_strap_pitch 16.8
+
+# placement
+set place_density       0.62
+set timing_driven       [expr {[info exists ::env(GPL_TIMING_DRIVEN)] ? $::env(GPL_TIMING_DRIVEN) : 1}]
+set place_repair_timing [expr {[info exists ::env(PLACE_REPAIR_TIMING)] ? $::env(PLACE_REPAIR_TIMING) : 1}]
+
+# lane regions, sized to hold the lane's cells at this density
+set lane_density          0.55
+set lane_region_margin    2.0
+set lane_region_min_strip 60.0
+
+# scan
+set scan_clocks {clk 8 ring_clk 1}
+set first_stage_patterns {*_sync.s1* *_rst.s1*}
+set scan_twins {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_out_gate sg13g2_and2_1
