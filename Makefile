@@ -1,0 +1,145 @@
+include tools/tools.mk
+
+TOP     := uacr
+THREADS ?= 8
+RESETS  := rst_n ring_rst_n
+
+.DEFAULT_GOAL := all
+
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+# sources: packages first, then the design, then one technology layer
+RTL_FILES    := $(sort $(wildcard rtl/*.sv))
+RTL_COMMON   := $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES))
+RTL_IHP      := $(RTL_COMMON) $(sort $(wildcard rtl/tech/ihp/*.sv))
+RTL_SKY130   := $(RTL_COMMON) $(sort $(wildcard rtl/tech/sky130/*.sv))
+RTL_INCLUDES := rtl
+RTL_DEFINES  :=
+
+# constraints
+SDC_FUNC  := constraints/uacr.sdc
+SDC_SHIFT := constraints/uacr_shift.sdc
+SDC_ALL   := $(SDC_FUNC) $(SDC_SHIFT) constraints/uacr_mailbox.sdc
+
+# IHP SG13G2, slow corner for synthesis
+IHP_REF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IHP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+              RM_IHPSG13_1P_64x64_c2_bm_bist
+IHP_CELLS_SLOW := $(IHP_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+IHP_LIBS_SLOW  := $(IHP_CELLS_SLOW) $(foreach macro,$(IHP_MACROS),$(IHP_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+IHP_LEFS       := $(IHP_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(IHP_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                  $(foreach macro,$(IHP_MACROS),$(IHP_REF)/sg13g2_sram/lef/$(macro).lef)
+IHP_PORT_DRIVER := sg13g2_buf_4
+
+# sky130 reference: slow cells; the SRAMs come with a typical view only
+SKY130_REF    := $(PDK_ROOT)/sky130A/libs.ref
+SKY130_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SKY130_LIBS   := $(SKY130_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                 $(foreach macro,$(SKY130_MACROS),$(SKY130_REF)/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
+SKY130_LEFS   := $(SKY130_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+                 $(SKY130_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+                 $(foreach macro,$(SKY130_MACROS),$(SKY130_REF)/sky130_sram_macros/lef/$(macro).lef)
+SKY130_PORT_DRIVER := sky130_fd_sc_hd__buf_4
+
+# build folders
+SYNTH_DIR      := build/uacr/synth
+NETLIST        := $(SYNTH_DIR)/$(TOP).v
+SKY130_DIR     := build/sky130
+SKY130_NETLIST := $(SKY130_DIR)/$(TOP).v
+EQ_DIR         := build/eq
+EQ_LIBS        := $(IHP_LIBS_SLOW)
+PNR_DIR        := build/uacr/pnr
+
+.PHONY: all synth synth-sky130 equiv-synth layout floorplan grid global-place detail-place place check-floorplan \
+        early early-synth clean FORCE
+
+# Stage stamps: each stage depends on a file with the sha256 of its inputs and the words of its settings. The
+# file is rewritten only when that content changes, so a new date alone never redoes a stage.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(foreach word,$(1),'$(word)'); sha256sum $(sort $(filter-out FORCE,$^)); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# synthesis for IHP SG13G2
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: $(RTL_IHP) $(SDC_ALL) $(SYNTH_SCRIPT) $(IHP_LIBS_SLOW) $(IHP_LEFS) FORCE
+	$(call content_stamp,$(SYNTH_VERSION) $(SYNTH_EFFORT) $(IHP_DONT_USE) $(IHP_PORT_DRIVER) $(RESETS) $(RTL_DEFINES))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis: $(SYNTH_DIR)"
+	@$(call synth_run,$(SYNTH_DIR),$(IHP_LIBS_SLOW),$(IHP_LEFS),$(RTL_IHP),$(SDC_FUNC),$(IHP_DONT_USE),$(IHP_PORT_DRIVER))
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+# sky130 reference netlist, never placed
+synth-sky130: $(SKY130_NETLIST)
+
+$(SKY130_DIR)/inputs.sha256: $(RTL_SKY130) $(SDC_ALL) $(SYNTH_SCRIPT) $(SKY130_LIBS) $(SKY130_LEFS) FORCE
+	$(call content_stamp,$(SYNTH_VERSION) $(SYNTH_EFFORT) $(SKY130_DONT_USE) $(SKY130_PORT_DRIVER) $(RESETS) $(RTL_DEFINES))
+
+$(SKY130_NETLIST): $(SKY130_DIR)/inputs.sha256
+	@echo "synthesis: $(SKY130_DIR)"
+	@$(call synth_run,$(SKY130_DIR),$(SKY130_LIBS),$(SKY130_LEFS),$(RTL_SKY130),$(SDC_FUNC),$(SKY130_DONT_USE),$(SKY130_PORT_DRIVER))
+	@grep -h 'FLOW-040' $(SKY130_DIR)/synth.log
+
+# equivalence of the IHP netlist with the RTL
+equiv-synth: $(EQ_DIR)/pass
+
+$(EQ_DIR)/inputs.sha256: $(NETLIST) $(RTL_IHP) $(EQUIV_JOB) FORCE
+	$(call content_stamp,$(SYNTH_VERSION) $(EQUIV_VERSION) $(EQ_LIBS) $(EQUIV_WALL) $(RTL_DEFINES))
+
+$(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
+	@rm -f $@
+	@echo "equivalence: $(EQ_DIR)"
+	@rm -rf $(EQ_DIR)/in && mkdir -p $(EQ_DIR)/in
+	@$(call eq_reference,$(EQ_DIR)/in,$(IHP_LIBS_SLOW),$(RTL_IHP))
+	@cp $(NETLIST) $(EQ_DIR)/in/$(TOP).v
+	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	@$(call eq_run,$$(realpath $(EQ_DIR)))
+	@touch $@
+
+# Layout stages. Each runs one script of flow/ in the router's session and passes its database to the next
+# through PNR_DIR. A stage's inputs are the database before it, the constraints, its script and what that sources.
+FLOW_ENV = DESIGN_NAME=$(TOP) SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC_FUNC) RESULTS_DIR=$(PNR_DIR) \
+           REPORTS_DIR=$(PNR_DIR)/reports NUM_CORES=$(THREADS) PDK_ROOT=$(PDK_ROOT)
+
+flow_sourced = $(addprefix flow/,$(shell sed -n 's/.*source \[file join \[file dirname \[info script\]\] \([^]]*\)\].*/\1/p' $(1) 2>/dev/null))
+flow_inputs = $(sort $(1) $(call flow_sourced,$(1)) $(foreach file,$(call flow_sourced,$(1)),$(call flow_sourced,$(file))))
+
+# $(call pnr_stage,TARGET,SCRIPT,DATABASE BEFORE,DATABASE AFTER)
+define pnr_stage
+$(1): $(PNR_DIR)/$(4).def
+
+$(PNR_DIR)/$(4).sha256: $(3) $(SDC_ALL) $(call flow_inputs,$(2)) FORCE
+	$$(call content_stamp,$$(PNR_VERSION) $$(THREADS) $$(FLOW_ENV))
+
+$(PNR_DIR)/$(4).def: $(PNR_DIR)/$(4).sha256
+	@echo "layout: $(1)"
+	@$$(FLOW_ENV) $$(call pnr_run,$(2)) > $(PNR_DIR)/$(4).log 2>&1 || { tail -40 $(PNR_DIR)/$(4).log; exit 1; }
+endef
+
+$(eval $(call pnr_stage,floorplan,flow/floorplan.tcl,$(NETLIST),1_floorplan))
+$(eval $(call pnr_stage,grid,flow/grid.tcl,$(PNR_DIR)/1_floorplan.def,2_grid))
+$(eval $(call pnr_stage,global-place,flow/global_place.tcl,$(PNR_DIR)/2_grid.def,3_2_stitched))
+$(eval $(call pnr_stage,detail-place,flow/detail_place.tcl,$(PNR_DIR)/3_2_stitched.def,3_3_detailed))
+
+place: detail-place
+
+check-floorplan: $(PNR_DIR)/3_3_detailed.def
+	python3 scripts/check_floorplan.py $(PNR_DIR)/3_3_detailed.def --chains $(PNR_DIR)/scan_chains.tsv
+
+layout: place
+
+all: synth synth-sky130 equiv-synth layout
+
+# constraints and taps before routing, in every mode
+early: $(PNR_DIR)/3_3_detailed.def
+	signoff run signoff/uacr.toml --early $(PNR_DIR)/3_3_detailed.def
+
+early-synth: $(NETLIST)
+	signoff run signoff/uacr.toml --early $(NETLIST)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(SKY130_DIR) $(EQ_DIR) $(PNR_DIR)
