@@ -114,6 +114,12 @@ Ports
 
 The delays count from the mean clock arrival at the block's registers, so
 clock insertion delay does not eat into them.
+Every input is driven by an sg13g2_buf_4 and every output drives 10 fF, and
+no net may have a fanout above eight.
+In the shift mode ``scan_in`` and ``scan_out`` have 10 ns each way, a quarter
+of the 40 ns period, and ``rst_n`` and ``ring_rst_n``, which then act
+directly, have 10 ns on their own clock.
+The functional ports keep their budgets in the shift mode.
 ``rst_n`` and ``ring_rst_n`` are asynchronous inputs into the reset
 synchronizers and are bounded like the mailbox crossing.
 

@@ -123,8 +123,9 @@ Ports
      -
      - scan chain outputs, low while ``scan_en`` is low
 
-Every input except the clocks and resets is registered at the block edge, and
-every output comes straight from a register.
+Every input except the clocks and resets enters a register at the block
+edge, through no more than the handshake's enable logic, and every output
+comes straight from a register.
 
 The period
 ----------
