@@ -47,3 +47,10 @@ eq_run = cd $(1) && sed -e 's/@TOP@/$(TOP)/g' -e 's/@THREADS@/$(THREADS)/g' -e '
 
 # layout: each flow script runs in one session
 pnr_run = $(PNR) -threads $(THREADS) -exit $(1)
+
+# every tool that the build runs must be installed
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQCHECK); do \
+	  command -v $$tool > /dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; \
+	done
