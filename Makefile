@@ -51,7 +51,7 @@ EQ_DIR         := build/eq
 EQ_LIBS        := $(IHP_LIBS_SLOW)
 PNR_DIR        := build/uacr/pnr
 
-.PHONY: all synth synth-sky130 equiv-synth layout floorplan grid global-place detail-place place check-floorplan \
+.PHONY: ci function all synth synth-sky130 equiv-synth layout floorplan grid global-place detail-place place check-floorplan \
         early early-synth clean FORCE
 
 # Stage stamps: each stage depends on a file with the sha256 of its inputs and the words of its settings. The
@@ -143,3 +143,14 @@ early-synth: $(NETLIST)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(SKY130_DIR) $(EQ_DIR) $(PNR_DIR)
+
+# lock, bench, coverage and mutants on the RTL
+function:
+	signoff run signoff/uacr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+
+# every landing: the RTL checks, then the flow at full size as far as it goes, its netlist's equivalence, the
+# constraints on the placed layout and the floorplan targets
+ci: tools-present function equiv-synth check-kits match xcheck match-faults check-floorplan early
+
+# reference match, kit check and four-state check
+include tools/match.mk

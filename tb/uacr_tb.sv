@@ -106,6 +106,7 @@ module uacr_tb;
 
   string test = "";
   bit verbose = 0;
+  bit dac_log = 0;
   real period_ns = 7.891;
   real clk_high = 3.945;
   real clk_low = 3.946;
@@ -357,6 +358,7 @@ module uacr_tb;
     end
     if (strobe_due) begin
       number = (rel - STROBE_PHASE) / PERIOD - 1;
+      if (dac_log) $display("DAC %0d %0d %h", seg, number, dac_data);
       if (last_strobe >= 0) begin
         strobe_spacing_sum += rel - last_strobe;
         strobe_spacings++;
@@ -669,6 +671,7 @@ module uacr_tb;
       $finish;
     end
     verbose = $test$plusargs("verbose");
+    dac_log = $test$plusargs("dac_log");
     test_mode = $test$plusargs("test_mode");
     for (int index = 0; index < MAX_TX; index++) accept_edge[index] = -1;
     $readmemh({"tests/cases/", test, "/seg.hex"}, seg_mem);
