@@ -4,6 +4,13 @@ design = "design.json"
 [files]
 synth = "build/uacr/synth/uacr.v"
 
+# scan flops, chains and gated scan outputs are added by the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin after the floorplan and stitches nine chains from scan_in to scan_out after global placement, so the synthesized netlist has neither"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/uacr.sdc"]
