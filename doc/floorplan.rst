@@ -95,3 +95,14 @@ Vertical TopMetal1 straps (2.2 um wide, 75.6 um pitch) carry VDD and VSS over
 the whole L and hold the block's supply pins.
 Metal5 straps (1.8 um wide, 16.8 um pitch) cross every macro and reach its
 Metal4 supply pins (VDD!, VDDARRAY! to VDD, and VSS!).
+
+Feed points
+~~~~~~~~~~~
+
+The chip's TopMetal2 grid crosses the block with horizontal straps, VDD at
+y = 50.4 + 201.6 k um and VSS at y = 151.2 + 201.6 k um from the block's
+origin, and feeds every TopMetal1 strap of the same net where they cross.
+These crossings are the feed points from which the static drop is measured;
+``scripts/feed_points.py`` reads them off the grid of the layout and writes
+them into ``signoff/feed_points.toml`` for the sign-off command.
+The specification's limit is 3% of the supply on each rail.
