@@ -169,6 +169,7 @@ class Core:
         self.idle_complete = False
 
         self.ambiguities = []
+        self.sums = None
 
     # register access from the ring
 
@@ -255,6 +256,7 @@ class Core:
                 sums[channel][1] += g_i * h_q + g_q * h_i
         for total in sums:
             assert all(-(1 << 42) <= part < (1 << 42) for part in total)
+        self.sums = sums
         return [(combine(total[0], scale), combine(total[1], scale)) for total in sums]
 
     def contained_samples(self):

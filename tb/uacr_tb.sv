@@ -905,7 +905,10 @@ module uacr_tb;
     end else if (status != 8'h00) begin
       fail($sformatf("status %h to request %h (header, address), expected 00", status, word_of(0)[23:8]));
     end
-    if (status == 8'h01) responses_reset++;
+    if (status == 8'h01) begin
+      responses_reset++;
+      if (data != '0) fail($sformatf("request %h: data %h with status 01, expected zero", word_of(0)[23:8], data));
+    end
     if (status == 8'h00 && (data & mask) != (expected & mask)) begin
       if ((flags & ALTERNATIVE) != 0 && (data & mask) == (word_of(5) & mask)) values_alternative++;
       if ((flags & ALTERNATIVE) == 0 || (data & mask) != (word_of(5) & mask))

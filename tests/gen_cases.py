@@ -95,6 +95,8 @@ class Segment:
         self.loader_status = {}
         self.trace = False
         self.sets = []
+        self.scales = []
+        self.sums = []
         self.set_latency = []
         self.tx_entries = []
         self.expected_sets = None
@@ -368,6 +370,7 @@ class Case:
         frame_count = 0
         for period in range(periods):
             accesses = segment.accesses.get(period, [])
+            scale = core.regs[um.SCALE]
             outputs, results, contained = core.run_period(
                 written[period], [access[:3] for access in accesses],
                 segment.frames.get(period), segment.loader_status.get(period, 0),
@@ -376,6 +379,8 @@ class Case:
                 if access[3] is not None:
                     access[3][3] = result
             segment.sets.append(um.pack_outputs(outputs))
+            segment.scales.append(scale)
+            segment.sums.append(core.sums)
             if contained:
                 for number in sorted(waiting & contained):
                     first_set[number] = period
@@ -809,6 +814,8 @@ def tracker():
         (13, None, None, 0x7FFF_FFFF),             # R + S beyond 32 bits
         (14, 0, None, None),                       # delay zero, clamped
         (15, delay_word(1.0), None, None),         # one sample, clamped
+        (22, 0, None, None),                       # delay zero, upper half of the limit bits
+        (29, None, 0x5000_0000, None),             # above RATE_MAX, upper half of the limit bits
     ]
     for path, delay, rate, step in cases:
         period = case.configure_path(period, path, delay, rate, step) + 1
@@ -840,16 +847,18 @@ def frames():
     case = Case('frames', 707)
     script = case.script
     rng = case.rng
-    periods = 222
+    periods = WIDE_SWAP + WIDE_HOLD * len(WIDE_LEVELS) + 2
     segment = case.segment(periods)
     script.limit(cycle(periods + 12))
     script.wait_sync()
-    case.periodic_samples(segment, 0, periods)
+    # random samples up to set 222, the rest after the other random choices
+    case.periodic_samples(segment, 0, 222)
 
     segment.frame(case.random_frame(gain=8000, slope=6000), FIRST_COMPLETE, -1)
     case.write_at(0, um.FRAME_LEN, FRAME_LENGTH)
     case.write_at(1, um.SCALE, 18)
-    for path in rng.sample(range(um.PATHS), 6):
+    moving = rng.sample(range(um.PATHS), 6)
+    for path in moving:
         case.configure_path(3, path, delay_word(rng.uniform(1.1, 30.0)), rate_word(rng.uniform(0.98, 1.02)))
 
     # frame_last on word 3, straight after the first frame
@@ -886,9 +895,144 @@ def frames():
     case.read_at(155, um.FRAME_COUNT)
     case.read_at(217, um.FRAME_COUNT)
     case.read_at(218, um.STATUS)
+
+    # sums on both sides of every saturation limit, at SCALE 6 and 7, then 21 and 22
+    case.periodic_samples(segment, 222, periods)
+    narrow = narrow_probes(segment, NARROW_SWAP)
+    segment.frame(limit_frame(moving, narrow_gains), NARROW_SWAP - 1)
+    assert case.write_at(NARROW_SWAP - 14, um.SCALE, 6) == NARROW_SWAP - 14
+    assert case.write_at(narrow - 1, um.SCALE, 7) == narrow - 1
+    case.read_at(NARROW_SWAP + 2, um.FRAME_COUNT)
+
+    # the wide frame is swapped in two sets after the last narrow probe
+    wide = wide_steps(segment, WIDE_SWAP)
+    segment.frame(limit_frame(moving, wide_gains), WIDE_SWAP - 1)
+    assert case.write_at(WIDE_SWAP - 1, um.SCALE, 21) == WIDE_SWAP - 1
+    assert case.write_at(wide, um.SCALE, 22) == wide
+    case.read_at(WIDE_SWAP + 2, um.FRAME_COUNT)
     script.drain()
     script.end()
+    case.check = lambda: check_limits(case, segment, (6, 7, 21, 22))
     return case
+
+
+def limit_sums(scale):
+    """Largest sum that gives 32767, smallest that gives -32768, and the sum that gives 16384."""
+    bias = (1 << scale) >> 1
+    return (1 << (scale + 15)) - bias - 1, -(1 << (scale + 15)) - bias, (1 << (scale + 14)) - bias
+
+
+def limit_targets(scale):
+    unit = 1 << scale
+    top, bottom, half = limit_sums(scale)
+    points = [top - unit, top, top + 1, bottom + unit, bottom, bottom - 1,
+              half - 1, half, -half - unit, -half - unit - 1]
+    return sorted(set(points) | {-point for point in points})
+
+
+# narrow frame: one probe set in two from set NARROW_SWAP + 1, at SCALE 6 and then 7
+NARROW_SWAP = 284
+NARROW_GAIN = 128
+NARROW_PROBES = 2 * len(limit_targets(6))
+
+# wide frame: the samples step every WIDE_HOLD periods, and every sum ramps over 32 sets
+WIDE_SWAP = NARROW_SWAP + 2 * NARROW_PROBES + 1
+WIDE_HOLD = 32
+WIDE_PATHS = 5
+WIDE_LEVELS = [13105, 13109, -13105, -13109, 26212, 26216, -26212, -26216]
+
+
+def channel_paths(moving, count):
+    """Paths of each channel that stay at the reset delay of 2.0 samples."""
+    channel_map = um.RESET_VALUES[um.CHANNEL_MAP_LO] | (um.RESET_VALUES[um.CHANNEL_MAP_HI] << 32)
+    paths = []
+    for channel in range(um.CHANNELS):
+        still = [path for path in range(um.PATHS)
+                 if path not in moving and (channel_map >> (2 * path)) & 3 == channel]
+        assert len(still) >= count, (channel, still)
+        paths.append(still[:count])
+    return paths
+
+
+def narrow_gains(channel):
+    """Tap 0 and tap 1 of one path: 128 and 1, negated in odd channels and turned by a
+    quarter in channels 2 and 3."""
+    sign = -1 if channel % 2 else 1
+    if channel < 2:
+        return 1, [(sign * NARROW_GAIN, 0), (sign, 0)]
+    return 1, [(0, sign * NARROW_GAIN), (0, sign)]
+
+
+def wide_gains(channel):
+    """Every tap of five paths at (g, g), so that I follows xI - xQ and Q follows xI + xQ, with
+    the sign of I turned over in channels 2 and 3."""
+    gain = 32767 if channel % 2 else -32768
+    return WIDE_PATHS, [(gain, gain if channel < 2 else -gain)] * um.TAPS
+
+
+def limit_frame(moving, gains):
+    words = [0] * um.FRAME_WORDS
+    count = gains(0)[0]
+    for channel, paths in enumerate(channel_paths(moving, count)):
+        for path in paths:
+            for tap, (gain_i, gain_q) in enumerate(gains(channel)[1]):
+                words[word_index(path, tap)] = um.pack_frame_word(gain_i, gain_q, 0, 0)
+    return words
+
+
+def set_sample(segment, number, sample):
+    at, _, measure = segment.offers[number]
+    segment.offers[number] = (at, sample, measure)
+
+
+def narrow_probes(segment, first):
+    """At the delay of 2.0 samples the interpolator passes sample m - 2 unchanged to tap 0 of
+    set m, and sample m - 3 to tap 1, so 128 c + r puts a sum exactly on its target. Returns the
+    set after the last probe at SCALE 6."""
+    number = first + 1
+    for scale in (6, 7):
+        targets = limit_targets(scale)
+        for index, target_i in enumerate(targets):
+            target_q = targets[(index + 7) % len(targets)]
+            coarse, fine = [], []
+            for target in (target_i, target_q):
+                value = max(-32768, min(32767, (target + NARROW_GAIN // 2) // NARROW_GAIN))
+                coarse.append(value)
+                fine.append(target - NARROW_GAIN * value)
+            set_sample(segment, number - 3, tuple(fine))
+            set_sample(segment, number - 2, tuple(coarse))
+            number += 2
+        if scale == 6:
+            middle = number - 1
+    return middle
+
+
+def wide_steps(segment, first):
+    """Sample (0, x) for WIDE_HOLD periods at each level, from the first sample that tap 0 of
+    set first reads. Returns the set after the last ramp at SCALE 21."""
+    number = first - 2
+    for level in WIDE_LEVELS:
+        for _ in range(WIDE_HOLD):
+            set_sample(segment, number, (0, level))
+            number += 1
+    return first + WIDE_HOLD * WIDE_LEVELS.index(26212)
+
+
+def check_limits(case, segment, scales):
+    """Each part of each channel must have a sum within one output step on either side of both
+    limits at every scale."""
+    for scale in scales:
+        unit = 1 << scale
+        top, bottom, _ = limit_sums(scale)
+        windows = [(top - unit + 1, top), (top + 1, top + unit), (bottom, bottom + unit - 1),
+                   (bottom - unit, bottom - 1)]
+        sums = [total for used, total in zip(segment.scales, segment.sums) if used == scale]
+        for channel in range(um.CHANNELS):
+            for part in range(2):
+                for low, high in windows:
+                    if not any(low <= total[channel][part] <= high for total in sums):
+                        raise ScheduleError(f'{case.name}: no sum of channel {channel} part {part} '
+                                            f'in {low} to {high} at SCALE {scale}')
 
 
 def regmap():
@@ -1124,6 +1268,8 @@ def check_held(case, segment, trials):
         variant.accesses[period] = [access for access in segment.accesses[period]
                                     if access is not held]
         variant.sets = []
+        variant.scales = []
+        variant.sums = []
         variant.swaps = []
         case.simulate_segment(variant)
         differ = [number for number, (ours, theirs) in enumerate(zip(segment.sets, variant.sets))
