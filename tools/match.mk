@@ -4,7 +4,7 @@
 MATCH_DIR         := build/match
 MATCH_THREADS     ?= 4
 MATCH_TEST        := workload
-MATCH_IHP_NETLIST ?= $(NETLIST)
+MATCH_IHP_NETLIST ?= build/scan/netlist/$(TOP).v
 XCHECK_PERIODS    ?= 100
 
 # functional cell and memory models
