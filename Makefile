@@ -51,7 +51,7 @@ EQ_DIR         := build/eq
 EQ_LIBS        := $(IHP_LIBS_SLOW)
 PNR_DIR        := build/uacr/pnr
 
-.PHONY: ci function all synth synth-sky130 equiv-synth layout floorplan grid global-place detail-place place check-floorplan \
+.PHONY: ci function all synth synth-sky130 equiv-synth layout floorplan grid global-place detail-place place cts global-route detail-route route check-floorplan \
         early early-synth clean FORCE
 
 # Stage stamps: each stage depends on a file with the sha256 of its inputs and the words of its settings. The
@@ -124,13 +124,18 @@ $(eval $(call pnr_stage,floorplan,flow/floorplan.tcl,$(NETLIST),1_floorplan))
 $(eval $(call pnr_stage,grid,flow/grid.tcl,$(PNR_DIR)/1_floorplan.def,2_grid))
 $(eval $(call pnr_stage,global-place,flow/global_place.tcl,$(PNR_DIR)/2_grid.def,3_2_stitched))
 $(eval $(call pnr_stage,detail-place,flow/detail_place.tcl,$(PNR_DIR)/3_2_stitched.def,3_3_detailed))
+$(eval $(call pnr_stage,cts,flow/cts.tcl,$(PNR_DIR)/3_3_detailed.def,4_cts))
+$(eval $(call pnr_stage,global-route,flow/global_route.tcl,$(PNR_DIR)/4_cts.def,5_1_grt))
+$(eval $(call pnr_stage,detail-route,flow/detail_route.tcl,$(PNR_DIR)/5_1_grt.def,5_2_route))
 
 place: detail-place
 
-check-floorplan: $(PNR_DIR)/3_3_detailed.def
-	python3 scripts/check_floorplan.py $(PNR_DIR)/3_3_detailed.def --chains $(PNR_DIR)/scan_chains.tsv
+route: detail-route
 
-layout: place
+check-floorplan: $(PNR_DIR)/5_2_route.def
+	python3 scripts/check_floorplan.py $(PNR_DIR)/5_2_route.def --chains $(PNR_DIR)/scan_chains.tsv
+
+layout: route
 
 all: synth synth-sky130 equiv-synth layout
 

@@ -177,3 +177,11 @@ The tree is built with clusters of at most eight sinks (the kit's fanout
 limit), and the macro clock pins are then given the early arrival above.
 Clock gates sit on the Farrow, the tracker update, the lane accumulators and
 the combiner pipeline, whose registers are idle for most of the period.
+
+The macro clock pins are taken off the clock net while the tree is built.
+Each macro then gets a clock buffer in front of its pin edge, fed from the
+net of the tree whose arrival puts the macro pin 0.4 ns ahead of the mean
+arrival at the wrapper's registers.
+Before the tree is built, each clock gate is moved to the centre of its
+registers, and the root buffer of the tree behind it next to the gate,
+because the gate's weak output cannot drive a long wire.

@@ -11,7 +11,9 @@ Size
 ----
 
 Utilization is the standard-cell area plus the macro area over the area of
-the L, 3/4 x W^2, and is 62% at the synthesis that fixes the outline.
+the L, 3/4 x W^2, and is 59% at the synthesis that fixes the outline.
+At 62% the strip of the northwest arm could not carry the vertical routes
+that pass it (see Placement of the units), so the outline is one step larger.
 The 13 macros take 1.355 mm2:
 
 .. list-table::
@@ -38,7 +40,7 @@ The 13 macros take 1.355 mm2:
      - 1
      - 0.050
 
-With A_c of standard cells, W = 2 x sqrt((A_c + 1.355 mm2) / 0.62 / 3).
+With A_c of standard cells, W = 2 x sqrt((A_c + 1.355 mm2) / 0.59 / 3).
 Half of W is rounded to a multiple of 30.24 um, so that the rows (3.78 um)
 and the routing tracks (0.48 um across, 0.42 um up) all meet the inner
 corner.
@@ -56,6 +58,8 @@ the two arms, whose results meet at the inner corner beside the DAC pins.
   The four delay-line banks form a 2 x 2 cluster, the lower pair mirrored
   (pins up) and the upper pair in R0 (pins down), facing a shared band in
   which the bank addressing, the capture registers and the Farrow sit.
+  The banks of a pair stand 60 um apart beyond their keep-outs, a channel for
+  the logic under the lower pair.
   The tracker memory lies above the upper pair against the west edge, pins
   down, with its update logic in the strip between.
   The writer and the frame loader sit at the west edge beside their ports,
@@ -68,16 +72,38 @@ the two arms, whose results meet at the inner corner beside the DAC pins.
   east in the southeast arm, and the strip beside them, towards the front end
   and the inner corner, has no macro under it, so vertical routes cross it on
   Metal2 and Metal4.
-  Each lane has a placement region over its own height that takes its
-  registers and the logic in front of them, so its six multipliers stay next
-  to its two macros.
-* Inner corner: the combiner and the DAC registers, next to the DAC pins on
-  the notch's two edges.
+  Each lane has a placement region over its own half of the arm that takes
+  its registers and the logic in front of them, so its six multipliers stay
+  next to its two macros.
+  Lane 1 gives the corner of its half to the combiner and takes the top of
+  lane 0's strip instead, so that both lanes of the southeast arm have the
+  same density.
+  Lane 2 keeps its strip whole, because that strip is the only way up past
+  the macros on the west edge for the routes from the front end and from
+  lane 3.
+* Inner corner: the two combiner parts, each with its DAC registers, in
+  regions beside their DAC pins.
+  ``u_combiner_se`` lies along the notch's south edge at the top of the
+  southeast arm's strip.
+  ``u_combiner_nw`` lies along the notch's west edge at the foot of the
+  northwest arm's strip and reaches down into the southwest quarter, beside
+  the bank cluster, for the rest of its area.
+  The pair sums therefore cross the corner between two neighbouring regions.
+* Memory wrappers: the input and capture registers of every wrapper are
+  placed, before global placement, in the six rows in front of their
+  macro's pin edge, each at the pin that it drives or reads.
+
+The regions guide global placement only.
+From the clock tree on, the buffers of the tree and of the repairs belong to
+no unit, so the regions are removed before the tree is built.
 
 Macros are placed by ``flow/floorplan.tcl``, which finds each one by its
 instance path, in R0 or MX only, on the manufacturing grid.
 A keep-out of 30 um on the pin edge and 10 um on the other edges holds cells
 away from the macro, as placement blockages with the rows cut.
+The core stops 30.24 um short of the west and east die edges, so the macros
+against the outer edges leave a routing channel there.
+Towards the notch the rows stop 10.08 um and 7.56 um short.
 
 Pins
 ----
@@ -93,16 +119,8 @@ Power grid
 Metal1 rails run along the rows.
 Vertical TopMetal1 straps (2.2 um wide, 75.6 um pitch) carry VDD and VSS over
 the whole L and hold the block's supply pins.
+Horizontal Metal5 straps (1.8 um wide, 30.24 um pitch) cross the core, and
 Metal5 straps (1.8 um wide, 16.8 um pitch) cross every macro and reach its
 Metal4 supply pins (VDD!, VDDARRAY! to VDD, and VSS!).
-
-Feed points
-~~~~~~~~~~~
-
-The chip's TopMetal2 grid crosses the block with horizontal straps, VDD at
-y = 50.4 + 201.6 k um and VSS at y = 151.2 + 201.6 k um from the block's
-origin, and feeds every TopMetal1 strap of the same net where they cross.
-These crossings are the feed points from which the static drop is measured;
-``scripts/feed_points.py`` reads them off the grid of the layout and writes
-them into ``signoff/feed_points.toml`` for the sign-off command.
-The specification's limit is 3% of the supply on each rail.
+Because the rails run parallel to Metal5, they reach it through Metal4 straps
+1 um wide under the TopMetal1 straps, where the rails' via stacks stand.

@@ -115,7 +115,7 @@ proc macro_size {inst} {
 # front end, southwest quarter
 lassign [macro_size [dict get $bank_by_number 0]] bank_width bank_height
 lassign [macro_size $tracker] tracker_width tracker_height
-set bank_pair_gap [expr {2 * $halo_other_edge}]
+set bank_pair_gap [expr {2 * $halo_other_edge + $bank_channel}]
 set cluster_width [expr {2 * $bank_width + $bank_pair_gap}]
 set cluster_east  [expr {$half_size - $frontend_east_gap}]
 set cluster_west  [expr {$cluster_east - $cluster_width}]
@@ -165,7 +165,7 @@ foreach {lane arm_x arm_y side} [list \
 
 # Rows are cut out of the halos and out of the notch with the core margins, so
 # neither placer can put a cell there.
-lappend keepouts [list [expr {$half_size - $core_margin_x}] [expr {$half_size - $core_margin_y}] $die_size $die_size]
+lappend keepouts [list [expr {$half_size - $notch_margin_x}] [expr {$half_size - $notch_margin_y}] $die_size $die_size]
 set rows [$block getRows]
 set site [[lindex $rows 0] getSite]
 set site_width [$site getWidth]
@@ -240,7 +240,8 @@ proc ports_like {patterns} {
   return $names
 }
 set west_low  [format "left:%.2f-%.2f" [expr {0.08 * $half_size}] [expr {0.55 * $half_size}]]
-set west_high [format "left:%.2f-%.2f" [expr {0.60 * $half_size}] [expr {0.98 * $half_size}]]
+# frame pins stop short of the tracker memory, which lies against the west edge
+set west_high [format "left:%.2f-%.2f" [expr {0.60 * $half_size}] [expr {$tracker_y - $halo_other_edge - $macro_edge_gap}]]
 set south     [format "bottom:%.2f-%.2f" [expr {0.05 * $half_size}] [expr {0.60 * $half_size}]]
 set_io_pin_constraint -pin_names [ports_like {clk rst_n tx_*}] -region $west_low
 set_io_pin_constraint -pin_names [ports_like {frame_*}] -region $west_high
@@ -264,26 +265,35 @@ proc common_prefix {first second} {
   return $prefix
 }
 
-# Synthesis keeps hierarchical names on registers only, so a lane's logic is
-# found as the cone in front of its registers and macros. A cell in front of
-# more than one lane, or of any other register, belongs to no lane.
 proc sequential {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL"}]
 }
-set owners [dict create]
-set lane_prefixes [dict create]
+
+source [file join [file dirname [info script]] macro_front.tcl]
+
+# Units with a region: the lanes, found by the prefix of their two macros, and
+# the two combiner parts. Synthesis keeps hierarchical names on registers only,
+# so a unit's logic is found as the cone in front of its registers and macros.
+# A cell in front of more than one unit, or of any other register, belongs to
+# no unit.
+set unit_prefixes [dict create]
 dict for {lane box} $lane_box {
-  dict set lane_prefixes $lane [common_prefix [[dict get $gain_of_lane $lane] getName] [[dict get $history_of_lane $lane] getName]]
+  dict set unit_prefixes $lane [common_prefix [[dict get $gain_of_lane $lane] getName] [[dict get $history_of_lane $lane] getName]]
 }
+foreach part {se nw} {
+  dict set unit_prefixes $part "u_combiner_$part."
+}
+
+set owners [dict create]
 foreach inst [$block getInsts] {
   if {![sequential $inst]} {
     continue
   }
   set owner top
-  dict for {lane prefix} $lane_prefixes {
+  dict for {unit prefix} $unit_prefixes {
     if {[string first $prefix [$inst getName]] == 0} {
-      set owner $lane
+      set owner $unit
     }
   }
   set frontier [list $inst]
@@ -321,51 +331,189 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each lane keeps its cells in a region of its own half of the arm, from the
-# outer edge across its macros and band into the strip. The placer closes a
-# region to all other cells, so the region is only as wide as the lane's own
-# cells need at the lane density; the rest of the strip stays open.
-dict for {lane box} $lane_box {
-  set prefix [dict get $lane_prefixes $lane]
+# cells of a unit by name or by the cone in front of its registers, and their area
+proc unit_members {unit} {
+  set prefix [dict get $::unit_prefixes $unit]
   set members {}
-  set member_area 0.0
-  foreach inst [$block getInsts] {
+  set area 0.0
+  foreach inst [$::block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
     set name [$inst getName]
-    if {[string first $prefix $name] == 0 || ([dict exists $owners $name] && [dict get $owners $name] eq $lane)} {
+    if {[string first $prefix $name] == 0 || ([dict exists $::owners $name] && [dict get $::owners $name] eq $unit)} {
       lappend members $inst
       set master [$inst getMaster]
-      set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
     }
   }
-  lassign $box x1 y1 x2 y2
-  set height [expr {$y2 - $y1 - 2 * $lane_region_margin}]
-  set macro_width 0.0
-  set macro_area 0.0
-  foreach inst [list [dict get $gain_of_lane $lane] [dict get $history_of_lane $lane]] {
-    lassign [macro_size $inst] width macro_height
-    set macro_width [expr {max($macro_width, $width + $halo_other_edge)}]
-    set macro_area [expr {$macro_area + ($width + $halo_other_edge) * ($macro_height + $halo_pin_edge + $halo_other_edge)}]
+  return [list $members $area]
+}
+
+proc make_region {name boxes members} {
+  set region [odb::dbRegion_create $::block $name]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
   }
-  set width [expr {($member_area / $lane_density + $macro_area) / $height}]
-  set width [expr {min($x2 - $x1, max($width, $macro_width + $lane_region_min_strip))}]
-  if {$x1 == 0} {
-    set x2 [expr {$x1 + $width}]
-  } else {
-    set x1 [expr {$x2 - $width}]
-  }
-  set region [odb::dbRegion_create $block lane_$lane]
-  odb::dbBox_create $region [dbu $x1] [dbu [expr {$y1 + $lane_region_margin}]] \
-    [dbu $x2] [dbu [expr {$y2 - $lane_region_margin}]]
-  set group [odb::dbGroup_create $block lane_$lane]
+  set group [odb::dbGroup_create $::block $name]
   $region addGroup $group
   foreach inst $members {
     $group addInst $inst
   }
-  puts [format "lane %d: region %.2f %.2f %.2f %.2f, %d cells of %.0f um2 under %s" $lane \
-    $x1 [expr {$y1 + $lane_region_margin}] $x2 [expr {$y2 - $lane_region_margin}] [llength $members] $member_area $prefix]
+}
+
+proc box_area {box} {
+  lassign $box x1 y1 x2 y2
+  return [expr {max(0.0, $x2 - $x1) * max(0.0, $y2 - $y1)}]
+}
+
+proc boxes_area {boxes} {
+  set area 0.0
+  foreach box $boxes {
+    set area [expr {$area + [box_area $box]}]
+  }
+  return $area
+}
+
+proc overlap {first second} {
+  lassign $first ax1 ay1 ax2 ay2
+  lassign $second bx1 by1 bx2 by2
+  return [list [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}] [expr {min($ax2, $bx2)}] [expr {min($ay2, $by2)}]]
+}
+
+# the pieces of a box that lie outside another one
+proc subtract {box cut} {
+  lassign $box x1 y1 x2 y2
+  lassign $cut cx1 cy1 cx2 cy2
+  if {[box_area [overlap $box $cut]] == 0.0} {
+    return [list $box]
+  }
+  set middle_bottom [expr {max($y1, $cy1)}]
+  set middle_top [expr {min($y2, $cy2)}]
+  set pieces [list \
+    [list $x1 $y1 $x2 $middle_bottom] \
+    [list $x1 $middle_top $x2 $y2] \
+    [list $x1 $middle_bottom [expr {min($x2, $cx1)}] $middle_top] \
+    [list [expr {max($x1, $cx2)}] $middle_bottom $x2 $middle_top]]
+  set kept {}
+  foreach piece $pieces {
+    if {[box_area $piece] > 0.0} {
+      lappend kept $piece
+    }
+  }
+  return $kept
+}
+
+# The combiner parts sit at the inner corner beside their dac pins, the
+# southeast part along the notch's south edge at the top of its arm's strip
+# and the northwest part along the notch's west edge at the foot of its arm's
+# strip. A part may reach on into the southwest quarter, where its region
+# leaves out the macro keep-outs.
+set corner_x [expr {$half_size - $notch_margin_x}]
+set corner_y [expr {$half_size - $notch_margin_y}]
+set combiner_boxes [dict create]
+foreach {part pitch} [list se $dac_south_pitch nw $dac_west_pitch] {
+  lassign [unit_members $part] members area
+  set length [expr {$half_size + $dac_first_offset + 65 * $pitch + $combiner_margin}]
+  set reach [dict get $combiner_reach $part]
+  set depth [expr {$area / $combiner_density / ($length - $half_size + $reach)}]
+  for {set pass 0} {$pass < 8} {incr pass} {
+    if {$part eq "se"} {
+      set boxes [list [list [expr {$corner_x - $reach}] [expr {$corner_y - $depth}] $length $corner_y]]
+    } else {
+      set boxes [list [list [expr {$corner_x - $depth}] [expr {$corner_y - $reach}] $corner_x $length]]
+    }
+    foreach keepout $keepouts {
+      set boxes [concat {*}[lmap piece $boxes {subtract $piece $keepout}]]
+    }
+    set short [expr {$area / $combiner_density - [boxes_area $boxes]}]
+    set depth [expr {$depth + $short / ($length - $half_size + $reach)}]
+  }
+  make_region combiner_$part $boxes $members
+  dict set combiner_boxes $part $boxes
+  puts [format "combiner %s: region %s, %d cells of %.0f um2" $part \
+    [join [lmap box $boxes {join [lmap v $box {format %.2f $v}]}] " + "] [llength $members] $area]
+}
+
+# Each lane keeps its cells in a region of its own half of the arm, from the
+# outer edge across its macros and band into the strip. The lanes next to the
+# inner corner give up the combiner's corner. A corner lane that trades takes,
+# in exchange, the top or foot of the other lane's strip, so both lanes of its
+# arm have the same density.
+proc lane_macro_area {lane} {
+  set area 0.0
+  foreach inst [list [dict get $::gain_of_lane $lane] [dict get $::history_of_lane $lane]] {
+    lassign [macro_size $inst] width height
+    set area [expr {$area + ($width + 2 * $::halo_other_edge) * ($height + $::halo_pin_edge + $::halo_other_edge)}]
+  }
+  return $area
+}
+
+set lane_boxes [dict create]
+set lane_cells [dict create]
+dict for {lane box} $lane_box {
+  lassign $box x1 y1 x2 y2
+  dict set lane_boxes $lane [list [list $x1 [expr {$y1 + $lane_region_margin}] $x2 [expr {$y2 - $lane_region_margin}]]]
+  dict set lane_cells $lane [unit_members $lane]
+}
+
+foreach {lane part} {1 se 2 nw} {
+  foreach box [dict get $combiner_boxes $part] {
+    lassign $box cx1 cy1 cx2 cy2
+    set cut [list [expr {$cx1 - $combiner_gap}] [expr {$cy1 - $combiner_gap}] [expr {$cx2 + $combiner_gap}] [expr {$cy2 + $combiner_gap}]]
+    dict set lane_boxes $lane [concat {*}[lmap piece [dict get $lane_boxes $lane] {subtract $piece $cut}]]
+  }
+}
+
+foreach {lane other} $lane_trades {
+  set part [expr {$lane < 2 ? "se" : "nw"}]
+  set cells [lindex [dict get $lane_cells $lane] 1]
+  set other_cells [lindex [dict get $lane_cells $other] 1]
+  set room [expr {[boxes_area [dict get $lane_boxes $lane]] - [lane_macro_area $lane]}]
+  set other_room [expr {[boxes_area [dict get $lane_boxes $other]] - [lane_macro_area $other]}]
+  set share [expr {($cells * $other_room - $other_cells * $room) / ($cells + $other_cells)}]
+  if {$share <= 0.0} {
+    continue
+  }
+
+  # strip of the other lane between the arm's inner edge and that lane's macros
+  lassign [lindex [dict get $lane_boxes $other] 0] ox1 oy1 ox2 oy2
+  if {$part eq "se"} {
+    set strip_end [expr {min([lindex [[dict get $gain_of_lane $other] getLocation] 0], \
+      [lindex [[dict get $history_of_lane $other] getLocation] 0]) / double($dbu) - $halo_other_edge - $combiner_gap}]
+    set height [expr {$share / ($strip_end - $ox1)}]
+    set piece [list $ox1 [expr {$oy2 - $height}] $strip_end $oy2]
+  } else {
+    set strip_start 0.0
+    foreach inst [list [dict get $gain_of_lane $other] [dict get $history_of_lane $other]] {
+      set strip_start [expr {max($strip_start, double([[$inst getBBox] xMax]) / $dbu + $halo_other_edge + $combiner_gap)}]
+    }
+    set height [expr {$share / ($ox2 - $strip_start)}]
+    set piece [list $strip_start $oy1 $ox2 [expr {$oy1 + $height}]]
+  }
+  lassign $piece px1 py1 px2 py2
+  set cut [list $px1 [expr {$py1 - $combiner_gap}] [expr {$px2 + $combiner_gap}] [expr {$py2 + $combiner_gap}]]
+  dict set lane_boxes $other [subtract [lindex [dict get $lane_boxes $other] 0] $cut]
+  dict set lane_boxes $lane [concat [dict get $lane_boxes $lane] [list $piece]]
+}
+
+dict for {lane boxes} $lane_boxes {
+  # slivers beside the combiner hold no row
+  set kept {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x2 - $x1 >= 20.0 && $y2 - $y1 >= 20.0} {
+      lappend kept $box
+    }
+  }
+  set boxes $kept
+  lassign [dict get $lane_cells $lane] members area
+  make_region lane_$lane $boxes $members
+  set room [expr {[boxes_area $boxes] - [lane_macro_area $lane]}]
+  puts [format "lane %d: region %s, %d cells of %.0f um2 under %s, %.1f%% of the room beside its macros" $lane \
+    [join [lmap box $boxes {join [lmap v $box {format %.2f $v}]}] " + "] [llength $members] $area \
+    [dict get $unit_prefixes $lane] [expr {100.0 * $area / $room}]]
 }
 
 write_db $results_dir/1_floorplan.odb

@@ -7,6 +7,13 @@ if {$timing_driven} {
   lappend placement_options -timing_driven
 }
 global_placement {*}$placement_options
+
+# wrapper registers held at their macro pins may now be sized and legalized
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 write_db $results_dir/3_1_global.odb
 write_def $results_dir/3_1_global.def
 

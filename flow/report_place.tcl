@@ -34,29 +34,35 @@ puts $summary [format "die %.2f um, L %.0f um2, cells %.0f um2, macros %.0f um2,
   $die_width $l_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
 
 foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
-  set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+  set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
   set row_area 0.0
   foreach row [$block getRows] {
     set rbox [$row getBBox]
-    set dx [expr {min($x2, [$rbox xMax]) - max($x1, [$rbox xMin])}]
-    set dy [expr {min($y2, [$rbox yMax]) - max($y1, [$rbox yMin])}]
-    if {$dx > 0 && $dy > 0} {
-      set row_area [expr {$row_area + double($dx) * $dy / $dbu / $dbu}]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set dx [expr {min($x2, [$rbox xMax]) - max($x1, [$rbox xMin])}]
+      set dy [expr {min($y2, [$rbox yMax]) - max($y1, [$rbox yMin])}]
+      if {$dx > 0 && $dy > 0} {
+        set row_area [expr {$row_area + double($dx) * $dy / $dbu / $dbu}]
+      }
     }
   }
   set inside 0.0
-  set members 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       continue
     }
     lassign [$inst getLocation] x y
-    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-      set inside [expr {$inside + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        set inside [expr {$inside + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        break
+      }
     }
   }
+  set members 0.0
   foreach group [$region getGroups] {
     foreach inst [$group getInsts] {
       set master [$inst getMaster]
@@ -68,3 +74,7 @@ foreach region [$block getRegions] {
 }
 close $summary
 puts [exec cat $reports_dir/3_3_detailed_floorplan.rpt]
+
+# global route with the adjustments of the route stage, for its overflow only
+source [file join [file dirname [info script]] route_adjust.tcl]
+global_route -allow_congestion -congestion_report_file $reports_dir/3_3_congestion.rpt

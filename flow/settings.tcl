@@ -8,6 +8,15 @@ set results_dir   [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) 
 set reports_dir   [expr {[info exists ::env(REPORTS_DIR)] ? $::env(REPORTS_DIR) : "$results_dir/reports"}]
 set num_cores     [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 
+# liberty corners, cells and SRAMs: slow for setup, fast for hold
+set corner_libraries {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# cells that no repair may use: the kit's reserved cells and the clock gates
+set dont_use_cells {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1}
+
 set sram_masters {
   RM_IHPSG13_1P_512x64_c2_bm_bist
   RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -19,11 +28,15 @@ set sram_masters {
 # The die is the bounding box of the L; its northeast quarter (the notch) is
 # blocked. The half side is a multiple of 30.24 um so that rows (3.78), x
 # tracks (0.48) and y tracks (0.42) all meet the inner corner.
-set target_utilization 0.62
+set target_utilization 0.59
 set half_side_step     30.24
 set die_size_override  [expr {[info exists ::env(DIE_SIZE)] ? $::env(DIE_SIZE) : ""}]
-set core_margin_x      10.08
+# The west and east margins are routing channels beside the macros on the
+# outer edges; the rows stop less far short of the notch.
+set core_margin_x      30.24
 set core_margin_y      7.56
+set notch_margin_x     10.08
+set notch_margin_y     7.56
 set track_pitch_x      0.48
 set track_pitch_y      0.42
 set signal_layers      {Metal1 Metal5}
@@ -40,6 +53,9 @@ set macro_edge_gap  12.0
 set frontend_east_gap  150.0
 set frontend_south_gap 90.0
 set tracker_strip      150.0
+# routing channel between the banks of a pair, beyond their keep-outs, for the
+# logic under the lower pair
+set bank_channel       60.0
 
 # dac pins from the notch's inner corner
 set dac_first_offset 20.16
@@ -56,16 +72,36 @@ set top_strap_pitch   75.6
 set top_strap_offset  13.6
 set macro_strap_width 1.8
 set macro_strap_pitch 16.8
+set core_strap_width  1.8
+set core_strap_pitch  30.24
+set stack_strap_width 1.0
 
 # placement
 set place_density       0.62
-set timing_driven       [expr {[info exists ::env(GPL_TIMING_DRIVEN)] ? $::env(GPL_TIMING_DRIVEN) : 1}]
+# Timing-driven global placement packs the lanes' logic along their paths and
+# left the northwest arm's strip over global-route capacity; placement timing
+# holds without it.
+set timing_driven       [expr {[info exists ::env(GPL_TIMING_DRIVEN)] ? $::env(GPL_TIMING_DRIVEN) : 0}]
 set place_repair_timing [expr {[info exists ::env(PLACE_REPAIR_TIMING)] ? $::env(PLACE_REPAIR_TIMING) : 1}]
 
-# lane regions, sized to hold the lane's cells at this density
-set lane_density          0.55
-set lane_region_margin    2.0
-set lane_region_min_strip 60.0
+# lane regions fill their half of the arm, less the combiner's corner
+set lane_region_margin 2.0
+
+# combiner regions under the dac pins, and the gap to the lane regions around them
+set combiner_density 0.55
+set combiner_margin  20.0
+set combiner_gap     4.0
+# The northwest part reaches down this far into the southwest quarter. Its own
+# arm's strip is the only way up past the macros on the west edge, so lane 2
+# keeps its strip and takes nothing of lane 3's.
+set combiner_reach {se 0.0 nw 375.0}
+# corner lane and the lane whose strip it shares
+set lane_trades {1 0}
+
+# wrapper registers in the rows in front of their macro's pin edge: rows taken
+# and space left beside each register for its enable mux
+set front_rows 6
+set front_gap  5.76
 
 # scan
 set scan_clocks {clk 8 ring_clk 1}
@@ -77,3 +113,30 @@ set scan_twins {
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 set scan_out_gate sg13g2_and2_1
+
+# global route: capacity kept back on each layer for the detailed router over
+# the core, and in the die margins outside it; a region's share adds to the layer's
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set channel_adjustment 0.10
+
+# clock tree: clusters of at most eight sinks (the kit's fanout limit), and the
+# macro clock pins on a tree net this far ahead of the registers around them
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer      sg13g2_buf_16
+set macro_clock_lead     0.40
+set macro_clock_reach    500.0
+set macro_clock_buffer   sg13g2_buf_8
+set macro_clock_buffer_delay 0.15
+set macro_clock_wire_delay   0.0004
+set macro_clock_trials   6
+
+# Repair after the tree keeps setup slack for the step from estimated to
+# extracted wires, and a hold margin that the SRAM inputs need.
+set setup_margin 0.10
+set hold_margin  0.10
+
+# antennas and fill
+set antenna_cell sg13g2_antennanp
+set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

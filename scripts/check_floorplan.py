@@ -20,6 +20,8 @@ SETTINGS_NAMES = [
 WEST_PORTS = ["clk", "rst_n", "tx_*", "frame_*"]
 SOUTH_PORTS = ["ring_*", "test_mode", "scan_*"]
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+# filler cells of a routed DEF count as free area
+FILLER_PREFIXES = ("sg13g2_fill_", "sg13g2_decap_")
 
 
 def read_settings(path):
@@ -206,8 +208,9 @@ def main():
             macro_area += area
             macros[name] = component
         else:
-            cell_area += area
             cells[name] = component
+            if not component["master"].startswith(FILLER_PREFIXES):
+                cell_area += area
     check(not unknown, f"every component has a LEF master{'' if not unknown else ': missing ' + ' '.join(sorted(unknown))}")
     target = float(settings["target_utilization"])
     utilization = (cell_area + macro_area) / l_area
