@@ -1,0 +1,56 @@
+Runs
+====
+
+One row for each run that decided something.
+Slack is at the slow corner (1.08 V, 125 C) in the func mode, with 5% OCV and
+240 ps of setup uncertainty, and hold at the same corner unless the row says
+otherwise.
+Clocks are ideal until the clock tree is built.
+Area is the standard-cell area without the macros (1.355 mm2).
+Each record named in the last column gives the paths, the diagnosis and the
+fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 8 8 8 12 6 8 14
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (mm2)
+     - record
+   * - first synthesis
+     - 2d90c3d
+     - synthesis
+     - -1.26
+     - -357
+     -
+     -
+     -
+     - 1.33
+     - ``synthesis.rst``
+   * - first placement
+     - 2d90c3d
+     - detailed placement
+     - -3.35
+     - -127.2
+     - -0.57
+     - 5% of the die, 25,784 edges
+     -
+     - 1.44
+     - ``placement.rst``
+   * - second netlist, unit resets and split combiner
+     - 0b74ac0
+     - detailed route
+     - +0.175
+     - 0
+     - +0.054 (fast)
+     - 98 tracks on 82 edges, reserve only
+     - 0
+     - 1.65 (routed, no fill)
+     - ``layout.rst``
