@@ -51,7 +51,7 @@ EQ_DIR         := build/eq
 EQ_LIBS        := $(IHP_LIBS_SLOW)
 PNR_DIR        := build/uacr/pnr
 
-.PHONY: ci function all synth synth-sky130 equiv-synth layout floorplan grid global-place detail-place place cts global-route detail-route route check-floorplan \
+.PHONY: ci function all synth synth-sky130 equiv-synth layout floorplan grid global-place detail-place place cts global-route detail-route route flow-gate check-floorplan \
         early early-synth clean FORCE
 
 # Stage stamps: each stage depends on a file with the sha256 of its inputs and the words of its settings. The
@@ -137,6 +137,10 @@ check-floorplan: $(PNR_DIR)/5_2_route.def
 
 layout: route
 
+# negative slack or router violations of the routed layout fail unless signoff/pending lists them
+flow-gate: $(PNR_DIR)/5_2_route.def
+	python3 scripts/flow_gate.py --log $(PNR_DIR)/5_2_route.log --stage 5_2_route --drc $(PNR_DIR)/reports/5_2_route_drc.rpt
+
 all: synth synth-sky130 equiv-synth layout
 
 # constraints and taps before routing, in every mode
@@ -155,7 +159,7 @@ function:
 
 # every landing: the RTL checks, then the flow at full size as far as it goes, its netlist's equivalence, the
 # constraints on the placed layout and the floorplan targets
-ci: tools-present function equiv-synth check-kits match xcheck match-faults check-floorplan early scan-sim equiv-placed scan-faults
+ci: tools-present function equiv-synth check-kits match xcheck match-faults flow-gate check-floorplan early scan-sim equiv-placed scan-faults
 
 # reference match, kit check and four-state check
 include tools/match.mk
