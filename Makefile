@@ -133,9 +133,87 @@ place: detail-place
 route: detail-route
 
 check-floorplan: $(PNR_DIR)/5_2_route.def
-	python3 scripts/check_floorplan.py $(PNR_DIR)/5_2_route.def --chains $(PNR_DIR)/scan_chains.tsv
+	python3 scripts/check_floorplan.py $(PNR_DIR)/5_2_route.def --chains $(PNR_DIR)/scan_chains.tsv --netlist $(NETLIST)
 
 layout: route
+
+# Hand-off: the GDS and the views of the routed layout. The DEF is read with the LEF files that the layout was made
+# with, and every cell and SRAM takes its layout from the kit's GDS.
+FINAL_DIR    := build/uacr/final
+VIEWS_DIR    := build/uacr/views
+FINAL_STAGE  := 5_2_route
+IHP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYOUT_LEFS  := $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef \
+                $(foreach macro,$(IHP_MACROS),$(IHP_REF)/sg13g2_sram/lef/$(macro).lef)
+LAYOUT_GDS   := $(IHP_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                $(foreach macro,$(IHP_MACROS),$(IHP_REF)/sg13g2_sram/gds/$(macro).gds)
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES   := func shift
+VIEW_SDC_func  := $(SDC_FUNC)
+VIEW_SDC_shift := $(SDC_SHIFT)
+VIEW_ENV = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_STAGE=$(FINAL_STAGE)
+
+.PHONY: gds views
+
+gds: $(FINAL_DIR)/$(TOP).gds
+
+# the merge counts masters, vias and port labels against the DEF and fails on any gap
+$(FINAL_DIR)/$(TOP).gds: $(PNR_DIR)/$(FINAL_STAGE).def flow/gds_merge.py $(LAYOUT_LEFS) $(LAYOUT_GDS)
+	@echo "gds: $@"
+	@mkdir -p $(@D)
+	@klayout -zz -rd def_file=$< -rd gds_file=$(@D)/$(TOP).partial.gds -rd tech_file=$(IHP_PLATFORM)/sg13g2.lyt \
+	  -rd map_file=$(IHP_PLATFORM)/sg13g2.map -rd lef_files='$(LAYOUT_LEFS)' -rd cell_gds='$(LAYOUT_GDS)' \
+	  -rd top=$(TOP) -r flow/gds_merge.py > $(@D)/gds_merge.log 2>&1 || { tail -20 $(@D)/gds_merge.log; exit 1; }
+	@mv -f $(@D)/$(TOP).partial.gds $@
+	@sed -n '/^gds merge/,$$p' $(@D)/gds_merge.log
+
+views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+       $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEWS_DIR)/checked
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# abstract of the bounding box, then the L outline
+$(VIEWS_DIR)/$(TOP).lef: $(PNR_DIR)/$(FINAL_STAGE).def flow/view_abstract.tcl flow/abstract_outline.py flow/settings.tcl
+	@mkdir -p $(@D)
+	@$(VIEW_ENV) $(call pnr_run,flow/view_abstract.tcl) > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; exit 1; }
+	python3 flow/abstract_outline.py $< $(@D)/$(TOP).abstract.lef $@ --macro $(TOP)
+
+# netlist without fill
+$(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/$(FINAL_STAGE).def flow/write_netlist.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	@$(FLOW_ENV) NETLIST_STAGE=$(FINAL_STAGE) NETLIST_FILE=$@ $(call pnr_run,flow/write_netlist.tcl) \
+	  > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
+
+# parasitics and timing model of one corner, in a session with only that corner's libraries
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(PNR_DIR)/$(FINAL_STAGE).def flow/view_timing.tcl flow/settings.tcl $(SDC_ALL)
+	@mkdir -p $(@D)
+	@echo "views: $*"
+	@$(VIEW_ENV) VIEW_CORNER=$* $(call pnr_run,flow/view_timing.tcl) > $(@D)/timing_$*.log 2>&1 \
+	  || { tail -20 $(@D)/timing_$*.log; exit 1; }
+	@grep -h '^worst slack' $(@D)/timing_$*.log
+
+# constraints of one mode as applied to the routed layout, then read back: the slack must not move
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/$(FINAL_STAGE).def flow/view_sdc.tcl flow/settings.tcl $(SDC_ALL) \
+                           $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef $(VIEWS_DIR)/$(TOP)_fast_1p32V_m40C.spef
+	@echo "views: $* constraints"
+	@$(VIEW_ENV) VIEW_MODE=$* VIEW_SDC=$(VIEW_SDC_$*) $(call pnr_run,flow/view_sdc.tcl) > $(@D)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(@D)/sdc_$*.log; exit 1; }
+	@$(VIEW_ENV) VIEW_MODE=$* VIEW_SDC=$(VIEW_SDC_$*) VIEW_CHECK=1 $(call pnr_run,flow/view_sdc.tcl) \
+	  > $(@D)/sdc_$*_check.log 2>&1 || { tail -20 $(@D)/sdc_$*_check.log; exit 1; }
+	@cmp -s $(@D)/$(TOP)_$*.slack $(@D)/$(TOP)_$*.check || { echo "$@ times differently:"; \
+	  diff $(@D)/$(TOP)_$*.slack $(@D)/$(TOP)_$*.check; rm -f $@; exit 1; }
+
+# every view read again by OpenROAD: the abstract's pins against each timing model and the netlist
+$(VIEWS_DIR)/checked: flow/check_views.tcl $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+                      $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+	@rm -f $@
+	@$(VIEW_ENV) VIEW_CORNERS='$(VIEW_CORNERS)' openroad -threads $(THREADS) -exit flow/check_views.tcl \
+	  > $(@D)/check.log 2>&1 || { tail -20 $(@D)/check.log; exit 1; }
+	@grep -h '^views:' $(@D)/check.log
+	@touch $@
 
 # negative slack or router violations of the routed layout fail unless signoff/pending lists them
 flow-gate: $(PNR_DIR)/5_2_route.def

@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The outline is an L: a square bounding box of side W whose northeast quarter
-(the notch) is held by the DAC interface and its clock divider.
+The outline is an L: a bounding box of width W and height H whose northeast
+quarter (the notch) is held by the DAC interface and its clock divider.
 The notch is blocked for placement and for every layer that the block uses,
 Metal1 to TopMetal1.
 TopMetal2 is left to the chip.
@@ -11,9 +11,7 @@ Size
 ----
 
 Utilization is the standard-cell area plus the macro area over the area of
-the L, 3/4 x W^2, and is 59% at the synthesis that fixes the outline.
-At 62% the strip of the northwest arm could not carry the vertical routes
-that pass it (see Placement of the units), so the outline is one step larger.
+the L, 3/4 x W x H, and is 62% at the synthesis that fixes the outline.
 The 13 macros take 1.355 mm2:
 
 .. list-table::
@@ -40,12 +38,20 @@ The 13 macros take 1.355 mm2:
      - 1
      - 0.050
 
-With A_c of standard cells, W = 2 x sqrt((A_c + 1.355 mm2) / 0.59 / 3).
-Half of W is rounded to a multiple of 30.24 um, so that the rows (3.78 um)
-and the routing tracks (0.48 um across, 0.42 um up) all meet the inner
-corner.
-``flow/die_size.tcl`` computes W from the netlist until the outline is frozen,
-and ``DIE_SIZE`` fixes it after that.
+With A_c of standard cells, the box has W x H = (A_c + 1.355 mm2) / 0.62 /
+0.75, and it is 1.06 times as wide as it is tall.
+The strips beside the arms' macros carry the vertical routes, and the macros
+take a fixed part of each arm's width, so a wider box widens the strips; at
+1.10 the southwest quarter became too short for the channel between the upper
+banks, and a square box routed with 0.09 ns of setup slack against 0.42 ns
+and three times the global-route overflow.
+Half of H is a multiple of the rows (3.78 um, nine 0.42 um tracks) and half of
+W a multiple of the 0.48 um tracks, so that rows and tracks meet the inner
+corner, and W is rounded down, so the utilization is never below 62%.
+With the netlist of commit 0b74ac0 (1.333 mm2 of cells) the box is
+2,473.92 x 2,336.04 um and the utilization 62.0%.
+``flow/die_size.tcl`` computes W and H from the netlist until the outline is
+frozen, and ``DIE_SIZE`` (width and height) fixes it after that.
 
 Placement of the units
 ----------------------

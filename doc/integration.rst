@@ -6,7 +6,7 @@ This chapter is for the chip that instantiates ``uacr``.
 Outline and notch
 -----------------
 
-The block is an L: a square bounding box whose northeast quarter is left to
+The block is an L: a rectangular bounding box whose northeast quarter is left to
 the DAC interface and its clock divider.
 The LEF view describes the L, and the notch carries no cell, wire or via of
 the block on any layer up to TopMetal1.

@@ -1,5 +1,5 @@
-# Side of the square bounding box from the synthesized area: the L is three
-# quarters of it and holds cells plus macros at the target utilization.
+# Width and height of the bounding box from the synthesized area: the L is
+# three quarters of it and holds cells plus macros at the target utilization.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
@@ -14,16 +14,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 if {$die_size_override ne ""} {
-  set die_size $die_size_override
+  lassign $die_size_override die_width die_height
+  if {$die_height eq ""} {
+    set die_height $die_width
+  }
 } else {
-  set l_area [expr {($cell_area + $macro_area) / $target_utilization}]
-  set half [expr {sqrt($l_area / 0.75) / 2.0}]
-  set die_size [expr {2.0 * $half_side_step * round($half / $half_side_step)}]
+  set box_area [expr {($cell_area + $macro_area) / $target_utilization / 0.75}]
+  set half_height [expr {$half_height_step * round(sqrt($box_area / $die_aspect) / 2.0 / $half_height_step)}]
+  # The width is rounded down, so the utilization is never below the target.
+  set half_width [expr {$half_width_step * floor($box_area / $half_height / 4.0 / $half_width_step)}]
+  set die_width [format %.2f [expr {2.0 * $half_width}]]
+  set die_height [format %.2f [expr {2.0 * $half_height}]]
 }
-set half_size [expr {$die_size / 2.0}]
-set l_area [expr {0.75 * $die_size * $die_size}]
+set half_width [expr {$die_width / 2.0}]
+set half_height [expr {$die_height / 2.0}]
+set l_area [expr {0.75 * $die_width * $die_height}]
 set utilization [expr {($cell_area + $macro_area) / $l_area}]
 
-puts [format "die %.2f x %.2f um, quarter %.2f um" $die_size $die_size $half_size]
+puts [format "die %.2f x %.2f um, quarter %.2f x %.2f um" $die_width $die_height $half_width $half_height]
 puts [format "cells %.0f um2, macros %.0f um2, L %.0f um2, utilization %.1f%%" \
   $cell_area $macro_area $l_area [expr {100.0 * $utilization}]]

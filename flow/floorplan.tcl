@@ -9,10 +9,10 @@ proc dbu {microns} {
 }
 
 # die, core and rows
-set core_top_x [expr {$die_size - $core_margin_x}]
-set core_top_y [expr {$die_size - $core_margin_y}]
+set core_top_x [expr {$die_width - $core_margin_x}]
+set core_top_y [expr {$die_height - $core_margin_y}]
 initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 $die_size $die_size] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y $core_top_x $core_top_y]
 
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -23,12 +23,13 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 
 # The notch's routing blockage keeps one spacing off the notch edges, so the
 # dac pins that end on those edges do not touch it.
-set notch_start [expr {$half_size + $notch_spacing}]
+set notch_x [expr {$half_width + $notch_spacing}]
+set notch_y [expr {$half_height + $notch_spacing}]
 foreach layer $blocked_layers {
   odb::dbObstruction_create $block [$tech findLayer $layer] \
-    [dbu $notch_start] [dbu $notch_start] [dbu $die_size] [dbu $die_size]
+    [dbu $notch_x] [dbu $notch_y] [dbu $die_width] [dbu $die_height]
 }
-odb::dbBlockage_create $block [dbu $half_size] [dbu $half_size] [dbu $die_size] [dbu $die_size]
+odb::dbBlockage_create $block [dbu $half_width] [dbu $half_height] [dbu $die_width] [dbu $die_height]
 
 # macros by master
 set role_of_master {
@@ -103,7 +104,7 @@ proc place_macro {inst x y orient} {
     [expr {$x + $width + $halo_other_edge}] [expr {$y + $height + $above}]]
   lassign $keepout x1 y1 x2 y2
   odb::dbBlockage_create [ord::get_db_block] [dbu [expr {max($x1, 0)}]] [dbu [expr {max($y1, 0)}]] \
-    [dbu [expr {min($x2, $::die_size)}]] [dbu [expr {min($y2, $::die_size)}]]
+    [dbu [expr {min($x2, $::die_width)}]] [dbu [expr {min($y2, $::die_height)}]]
   lappend keepouts $keepout
   puts [format "macro %-60s %-32s %-2s at %9.3f %9.3f" [$inst getName] [$master getName] $orient $x $y]
 }
@@ -117,9 +118,9 @@ lassign [macro_size [dict get $bank_by_number 0]] bank_width bank_height
 lassign [macro_size $tracker] tracker_width tracker_height
 set bank_pair_gap [expr {2 * $halo_other_edge + $bank_channel}]
 set cluster_width [expr {2 * $bank_width + $bank_pair_gap}]
-set cluster_east  [expr {$half_size - $frontend_east_gap}]
+set cluster_east  [expr {$half_width - $frontend_east_gap}]
 set cluster_west  [expr {$cluster_east - $cluster_width}]
-set tracker_y     [expr {$half_size - $macro_edge_gap - $tracker_height}]
+set tracker_y     [expr {$half_height - $macro_edge_gap - $tracker_height}]
 set upper_bank_y  [expr {$tracker_y - $tracker_strip - $bank_height}]
 set lower_bank_y  [expr {$core_margin_y + $frontend_south_gap}]
 set frontend_band [expr {$upper_bank_y - $lower_bank_y - $bank_height}]
@@ -138,34 +139,34 @@ place_macro $tracker $core_margin_x $tracker_y R0
 
 # Lanes: history (MX) at the bottom of the lane, gain (R0) at the top, so the
 # edges where two lanes of an arm meet carry no pins.
-set lane_height [expr {$half_size / 2.0}]
+set lane_height [expr {$half_height / 2.0}]
 set lane_box {}
 foreach {lane arm_x arm_y side} [list \
-    0 $half_size 0          east \
-    1 $half_size $lane_height east \
-    2 0          $half_size  west \
-    3 0          [expr {$half_size + $lane_height}] west] {
+    0 $half_width 0            east \
+    1 $half_width $lane_height east \
+    2 0           $half_height west \
+    3 0           [expr {$half_height + $lane_height}] west] {
   set gain [dict get $gain_of_lane $lane]
   set history [dict get $history_of_lane $lane]
   lassign [macro_size $gain] gain_width gain_height
   lassign [macro_size $history] history_width history_height
   set bottom [expr {$arm_y == 0 ? $core_margin_y : $arm_y + $macro_edge_gap / 2.0}]
-  set top [expr {$arm_y + $lane_height >= $die_size ? $die_size - $core_margin_y : $arm_y + $lane_height - $macro_edge_gap / 2.0}]
+  set top [expr {$arm_y + $lane_height >= $die_height ? $die_height - $core_margin_y : $arm_y + $lane_height - $macro_edge_gap / 2.0}]
   if {$side eq "west"} {
     set gain_x $core_margin_x
     set history_x $core_margin_x
   } else {
-    set gain_x [expr {$die_size - $core_margin_x - $gain_width}]
-    set history_x [expr {$die_size - $core_margin_x - $history_width}]
+    set gain_x [expr {$die_width - $core_margin_x - $gain_width}]
+    set history_x [expr {$die_width - $core_margin_x - $history_width}]
   }
   place_macro $history $history_x $bottom MX
   place_macro $gain $gain_x [expr {$top - $gain_height}] R0
-  dict set lane_box $lane [list $arm_x $arm_y [expr {$arm_x + $half_size}] [expr {$arm_y + $lane_height}]]
+  dict set lane_box $lane [list $arm_x $arm_y [expr {$arm_x + $half_width}] [expr {$arm_y + $lane_height}]]
 }
 
 # Rows are cut out of the halos and out of the notch with the core margins, so
 # neither placer can put a cell there.
-lappend keepouts [list [expr {$half_size - $notch_margin_x}] [expr {$half_size - $notch_margin_y}] $die_size $die_size]
+lappend keepouts [list [expr {$half_width - $notch_margin_x}] [expr {$half_height - $notch_margin_y}] $die_width $die_height]
 set rows [$block getRows]
 set site [[lindex $rows 0] getSite]
 set site_width [$site getWidth]
@@ -218,12 +219,12 @@ foreach row $rows {
 # dac pins, fixed by the DAC interface
 set pin_width 0.2
 place_pin -pin_name dac_strobe -layer $dac_south_layer -pin_size [list $pin_width $pin_depth] \
-  -location [list [expr {$half_size + $dac_first_offset}] [expr {$half_size - $pin_depth / 2.0}]]
+  -location [list [expr {$half_width + $dac_first_offset}] [expr {$half_height - $pin_depth / 2.0}]]
 for {set k 0} {$k < 64} {incr k} {
   place_pin -pin_name "dac_data\[$k\]" -layer $dac_south_layer -pin_size [list $pin_width $pin_depth] \
-    -location [list [expr {$half_size + $dac_first_offset + $dac_south_pitch * ($k + 1)}] [expr {$half_size - $pin_depth / 2.0}]]
+    -location [list [expr {$half_width + $dac_first_offset + $dac_south_pitch * ($k + 1)}] [expr {$half_height - $pin_depth / 2.0}]]
   place_pin -pin_name "dac_data\[[expr {64 + $k}]\]" -layer $dac_west_layer -pin_size [list $pin_depth $pin_width] \
-    -location [list [expr {$half_size - $pin_depth / 2.0}] [expr {$half_size + $dac_first_offset + $dac_west_pitch * ($k + 1)}]]
+    -location [list [expr {$half_width - $pin_depth / 2.0}] [expr {$half_height + $dac_first_offset + $dac_west_pitch * ($k + 1)}]]
 }
 
 # other pins on the west and south edges
@@ -239,10 +240,10 @@ proc ports_like {patterns} {
   }
   return $names
 }
-set west_low  [format "left:%.2f-%.2f" [expr {0.08 * $half_size}] [expr {0.55 * $half_size}]]
+set west_low  [format "left:%.2f-%.2f" [expr {0.08 * $half_height}] [expr {0.55 * $half_height}]]
 # frame pins stop short of the tracker memory, which lies against the west edge
-set west_high [format "left:%.2f-%.2f" [expr {0.60 * $half_size}] [expr {$tracker_y - $halo_other_edge - $macro_edge_gap}]]
-set south     [format "bottom:%.2f-%.2f" [expr {0.05 * $half_size}] [expr {0.60 * $half_size}]]
+set west_high [format "left:%.2f-%.2f" [expr {0.60 * $half_height}] [expr {$tracker_y - $halo_other_edge - $macro_edge_gap}]]
+set south     [format "bottom:%.2f-%.2f" [expr {0.05 * $half_width}] [expr {0.60 * $half_width}]]
 set_io_pin_constraint -pin_names [ports_like {clk rst_n tx_*}] -region $west_low
 set_io_pin_constraint -pin_names [ports_like {frame_*}] -region $west_high
 set_io_pin_constraint -pin_names [ports_like {ring_* test_mode scan_*}] -region $south
@@ -410,14 +411,14 @@ proc subtract {box cut} {
 # and the northwest part along the notch's west edge at the foot of its arm's
 # strip. A part may reach on into the southwest quarter, where its region
 # leaves out the macro keep-outs.
-set corner_x [expr {$half_size - $notch_margin_x}]
-set corner_y [expr {$half_size - $notch_margin_y}]
+set corner_x [expr {$half_width - $notch_margin_x}]
+set corner_y [expr {$half_height - $notch_margin_y}]
 set combiner_boxes [dict create]
-foreach {part pitch} [list se $dac_south_pitch nw $dac_west_pitch] {
+foreach {part pitch edge} [list se $dac_south_pitch $half_width nw $dac_west_pitch $half_height] {
   lassign [unit_members $part] members area
-  set length [expr {$half_size + $dac_first_offset + 65 * $pitch + $combiner_margin}]
+  set length [expr {$edge + $dac_first_offset + 65 * $pitch + $combiner_margin}]
   set reach [dict get $combiner_reach $part]
-  set depth [expr {$area / $combiner_density / ($length - $half_size + $reach)}]
+  set depth [expr {$area / $combiner_density / ($length - $edge + $reach)}]
   for {set pass 0} {$pass < 8} {incr pass} {
     if {$part eq "se"} {
       set boxes [list [list [expr {$corner_x - $reach}] [expr {$corner_y - $depth}] $length $corner_y]]
@@ -428,7 +429,7 @@ foreach {part pitch} [list se $dac_south_pitch nw $dac_west_pitch] {
       set boxes [concat {*}[lmap piece $boxes {subtract $piece $keepout}]]
     }
     set short [expr {$area / $combiner_density - [boxes_area $boxes]}]
-    set depth [expr {$depth + $short / ($length - $half_size + $reach)}]
+    set depth [expr {$depth + $short / ($length - $edge + $reach)}]
   }
   make_region combiner_$part $boxes $members
   dict set combiner_boxes $part $boxes

@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -28,10 +29,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set l_area [expr {0.75 * $die_width * $die_width}]
+set l_area [expr {0.75 * $die_width * $die_height}]
 set summary [open $reports_dir/3_3_detailed_floorplan.rpt w]
-puts $summary [format "die %.2f um, L %.0f um2, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
-  $die_width $l_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
+puts $summary [format "die %.2f x %.2f um, L %.0f um2, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  $die_width $die_height $l_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
 
 foreach region [$block getRegions] {
   set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]

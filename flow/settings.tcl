@@ -26,10 +26,15 @@ set sram_masters {
 
 # floorplan
 # The die is the bounding box of the L; its northeast quarter (the notch) is
-# blocked. The half side is a multiple of 30.24 um so that rows (3.78), x
-# tracks (0.48) and y tracks (0.42) all meet the inner corner.
-set target_utilization 0.59
-set half_side_step     30.24
+# blocked. Half the width is a multiple of the x tracks (0.48) and half the
+# height one of the rows (3.78, nine y tracks), so that both meet the inner
+# corner. The box is wider than tall because the strips beside the arm macros
+# carry the vertical routes, and the macros take a fixed part of the width.
+set target_utilization 0.62
+set die_aspect         1.06
+set half_width_step    0.48
+set half_height_step   3.78
+# DIE_SIZE fixes the outline as "width height" once it is frozen
 set die_size_override  [expr {[info exists ::env(DIE_SIZE)] ? $::env(DIE_SIZE) : ""}]
 # The west and east margins are routing channels beside the macros on the
 # outer edges; the rows stop less far short of the notch.

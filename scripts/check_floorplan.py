@@ -188,7 +188,7 @@ def main():
     # outline
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
-    check((x0, y0) == (0, 0) and width == height, f"die is a square from the origin, {um(width):.2f} x {um(height):.2f} um")
+    check((x0, y0) == (0, 0), f"die is a rectangle from the origin, {um(width):.2f} x {um(height):.2f} um")
     half_x, half_y = width // 2, height // 2
     notch = (half_x, half_y, x1, y1)
     l_area = 0.75 * um(width) * um(height)
