@@ -187,10 +187,23 @@ $(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/$(FINAL_STAGE).def flow/write_netlist.tcl flow
 	@$(FLOW_ENV) NETLIST_STAGE=$(FINAL_STAGE) NETLIST_FILE=$@ $(call pnr_run,flow/write_netlist.tcl) \
 	  > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
 
-# parasitics and timing model of one corner, in a session with only that corner's libraries
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(PNR_DIR)/$(FINAL_STAGE).def flow/view_timing.tcl flow/settings.tcl $(SDC_ALL)
+# One nominal extraction with the platform's rules. The slow and fast corners take its capacitance 12% up and down,
+# as sign-off's max and min RC do, because the rules hold no other model.
+VIEW_CAP_slow_1p08V_125C := 1.12
+VIEW_CAP_typ_1p20V_25C   := 1.0
+VIEW_CAP_fast_1p32V_m40C := 0.88
+
+$(VIEWS_DIR)/parasitics/$(TOP)_nominal.spef: $(PNR_DIR)/$(FINAL_STAGE).def flow/view_extract.tcl flow/settings.tcl
 	@mkdir -p $(@D)
-	@echo "views: $*"
+	@$(VIEW_ENV) $(call pnr_run,flow/view_extract.tcl) > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/parasitics/$(TOP)_nominal.spef flow/spef_scale.py
+	python3 flow/spef_scale.py $< $@ --factor $(VIEW_CAP_$*)
+
+# timing model of one corner, in a session with only that corner's libraries
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(PNR_DIR)/$(FINAL_STAGE).def flow/view_timing.tcl flow/settings.tcl \
+                           $(SDC_ALL)
+	@echo "views: $* timing model"
 	@$(VIEW_ENV) VIEW_CORNER=$* $(call pnr_run,flow/view_timing.tcl) > $(@D)/timing_$*.log 2>&1 \
 	  || { tail -20 $(@D)/timing_$*.log; exit 1; }
 	@grep -h '^worst slack' $(@D)/timing_$*.log

@@ -1,8 +1,14 @@
-include = "signoff/uacr.limits.toml"
+include = ["signoff/uacr.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 [files]
 synth = "build/uacr/synth/uacr.v"
+def = "build/uacr/pnr/5_2_route.def"
+gds = "build/uacr/final/uacr.gds"
+
+# activity of the bench's workload run; the feed points come from the included file
+[power]
+workload = "test=workload"
 
 # scan flops, chains and gated scan outputs are added by the layout
 [[inserted]]

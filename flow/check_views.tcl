@@ -1,0 +1,136 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/$design_name/views"}]
+set corners $::env(VIEW_CORNERS)
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "views: error: $message"
+  incr failures
+}
+
+# abstract
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $views_dir/$design_name.lef
+set master [[ord::get_db] findMaster $design_name]
+if {$master eq "NULL"} {
+  error "no macro $design_name in $views_dir/$design_name.lef"
+}
+set lef_pins {}
+set supply_pins {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    lappend supply_pins [$mterm getName]
+  } else {
+    lappend lef_pins [$mterm getName]
+  }
+}
+set lef_pins [lsort $lef_pins]
+set obstructions {}
+foreach box [$master getObstructions] {
+  dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+puts "views: abstract [$master getName], [expr {[$master getWidth] / 1000.0}] x [expr {[$master getHeight] / 1000.0}] um,\
+  [llength $lef_pins] signal pins, supplies [lsort $supply_pins], obstructions on [lsort [dict keys $obstructions]]"
+
+# the L: overlap area and the notch blocked on every layer of the grid
+if {![dict exists $obstructions OVERLAP]} {
+  fail "the abstract has no OVERLAP outline"
+} else {
+  set area 0
+  foreach box [dict get $obstructions OVERLAP] {
+    lassign $box x0 y0 x1 y1
+    set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
+  }
+  set share [expr {$area / (double([$master getWidth]) * [$master getHeight])}]
+  puts "views: outline covers [format %.3f $share] of the bounding box"
+  if {abs($share - 0.75) > 0.001} {
+    fail "the outline is no L of three quarters"
+  }
+}
+set half_width [expr {[$master getWidth] / 2}]
+set half_height [expr {[$master getHeight] / 2}]
+foreach layer $blocked_layers {
+  set covered 0
+  foreach box [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}] {
+    lassign $box x0 y0 x1 y1
+    if {$x0 <= $half_width && $y0 <= $half_height && $x1 >= [$master getWidth] && $y1 >= [$master getHeight]} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    fail "$layer is not blocked over the notch"
+  }
+}
+
+# netlist ports, buses taken bit by bit
+set netlist [open $views_dir/$design_name.v]
+set in_top 0
+set netlist_pins {}
+set instances 0
+while {[gets $netlist line] >= 0} {
+  if {[regexp "^module $design_name\\M" $line]} {
+    set in_top 1
+  } elseif {$in_top && [regexp {^endmodule} $line]} {
+    break
+  } elseif {$in_top && [regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)\s*;} $line -> direction high low name]} {
+    if {$high eq ""} {
+      lappend netlist_pins $name
+    } else {
+      for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+        lappend netlist_pins "$name\[$bit\]"
+      }
+    }
+  } elseif {$in_top && [regexp {^\s*\w+\s+\S+\s*\(\.} $line]} {
+    incr instances
+  }
+}
+close $netlist
+set netlist_pins [lsort $netlist_pins]
+puts "views: netlist, [llength $netlist_pins] ports, $instances instances"
+if {$netlist_pins ne $lef_pins} {
+  fail "netlist and abstract differ in ports"
+}
+
+# each timing model has the abstract's pins
+define_corners {*}$corners
+foreach corner $corners {
+  set file $views_dir/${design_name}_$corner.lib
+  read_liberty -corner $corner $file
+}
+foreach corner $corners {
+  set library [sta::find_liberty ${design_name}_$corner]
+  if {$library eq "NULL"} {
+    fail "no library ${design_name}_$corner"
+    continue
+  }
+  set cell [$library find_liberty_cell $design_name]
+  set lib_pins {}
+  set ports [$cell liberty_port_iterator]
+  while {[$ports has_next]} {
+    set port [$ports next]
+    if {[$port bus_name] in $supply_pins} {
+      continue
+    }
+    if {[$port is_bus] || [$port is_bundle]} {
+      set members [$port member_iterator]
+      while {[$members has_next]} {
+        lappend lib_pins [[$members next] bus_name]
+      }
+      $members finish
+    } else {
+      lappend lib_pins [$port bus_name]
+    }
+  }
+  $ports finish
+  set lib_pins [lsort $lib_pins]
+  if {$lib_pins ne $lef_pins} {
+    fail "$corner model and abstract differ in pins"
+  }
+  puts "views: $corner model, [llength $lib_pins] pins"
+}
+
+if {$failures} {
+  error "$failures view checks failed"
+}
