@@ -73,7 +73,9 @@ mailbox were written down.
      - high
      - Each lane's placement region covers its whole height across the full
        arm width, band and strip together.
-     - first placement at full size, per-lane density (runs/)
+     - placement at full size, lane densities 54.6% to 70.1% at 62%
+       utilization, routed with no overflow past capacity
+       (``runs/outline.rst``)
    * - R7
      - In the southeast arm a channel on the notch side was cut off from the
        lanes' bands by the macros, which block Metal1 to Metal4.
@@ -81,14 +83,17 @@ mailbox were written down.
      - The southeast arm's macros sit against its east edge, and the strip on
        its west side carries the traffic and the DAC registers of channels
        0 and 1.
-     - first placement and global route; ``scripts/check_floorplan.py``
+     - global and detailed routing (``runs/outline.rst``);
+       ``scripts/check_floorplan.py`` holds the macros' sides and pins
    * - R8
      - The 833 um bank cluster and the 784 um tracker memory did not fit side
        by side in a 1,282 um quarter.
      - medium
      - The tracker memory sits above the upper bank pair, and its pointer
        register reaches the bank address registers in one cycle.
-     - placed timing of the pointer-to-bank-address paths (runs/)
+     - routed timing at the slow corner: every register-to-register path,
+       these included, has positive setup slack (``runs/outline.rst``);
+       the paths were not reported apart
    * - D1
      - At the plan's minimum delay of 2.0 the newest sample had zero Farrow
        weight, so no output set contained it in its own period and the true
