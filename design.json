@@ -56,7 +56,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 5,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=latency",

@@ -4,8 +4,9 @@ Verification of the RTL and netlists
 Bench, coverage and mutants
 ---------------------------
 
-The sign-off command's function checks ran on commit 01c7b11 with
-``--only lock,design,bench,coverage,mutants``:
+The sign-off command's function checks ran with
+``--only lock,design,bench,coverage,mutants``, once with the default draw and
+once with ``--seed 2``:
 
 .. code-block:: text
 
@@ -16,17 +17,67 @@ The sign-off command's function checks ran on commit 01c7b11 with
    PASS  mutants      28 of 30 caught over all modules, 20 of 20 in control logic
    figures: bench_cycles_per_output=264 bench_latency_cycles=524
 
-The twelve bench runs take about 4 s together in the simulator.
+.. code-block:: text
+
+   PASS  mutants      29 of 30 caught over all modules, 16 of 20 in control logic   (--seed 2)
+
+The twelve bench runs take about 4.5 s together in the simulator, of which the
+frames run takes 1.5 s.
+
+Checks added for the second draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second draw had passed at exactly the control-logic bar (14 of 20) and
+left three survivors that the runs below now catch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - survivor
+     - run
+     - check
+   * - 24, a comparison constant in the channels 2 and 3 part of the
+       combiner that ignores bit 40 of a channel sum at SCALE 10 to 25
+     - frames
+     - A further frame puts full-scale gains on every tap of 24 paths, the
+       channel map sends all paths to one channel at a time (2, 3, 0, then 1),
+       and full-scale samples step every 32 periods, so that I and Q each
+       ramp through sums of 2^40 to 1.5 x 2^40 in both signs at SCALE 25.
+       The generator refuses a case in which some part of some channel
+       misses either range.
+   * - 93, the commit's rate copied in every cycle instead of at the
+       ``PATH_COMMIT`` write
+     - commit_reset
+     - A commit lands after phase 128 of period m - 1, then ``PATH_RATE`` and
+       ``PATH_SEL`` (and in a second trial ``PATH_DELAY`` and ``PATH_STEP``)
+       are written again before phase 128 of period m, with both landings
+       timed.
+       The generator refuses a case in which loading the later value would
+       leave the outputs unchanged.
+   * - 91, the ring node's record of a header in its second stage
+     - regmap
+     - A request is followed by foreign packets with no idle bytes, until its
+       response has appeared and a few more packets have passed.
+       The response must be inserted in front of a header, the packets before
+       it must leave after exactly three ring cycles and those behind it after
+       nine, and a last packet after 2 or 6 idle bytes must leave after 7 or
+       3 cycles.
+
+The exact ring cycle at which a response becomes ready is not fixed by the
+chapter Interface (section Register ring), which only says where a response
+may go.
+The regmap run therefore fixes the byte placement relative to the packets
+around the response, not the packet in front of which it goes.
+It reads the chapter's statement on traffic without idle bytes as saying that
+one response is inserted there, and it fails if none appears within 40
+packets (240 ring cycles).
 
 Survivors
 ~~~~~~~~~
 
-The draw of an earlier commit left four survivors.
-Survivor 2, a comparison constant in the channels 2 and 3 part of the
-combiner, changes the saturation at SCALE 21 and 22; the frames run now
-places channel sums one step inside, on and beyond both saturation limits at
-SCALE 6, 7, 21 and 22 in every channel, and catches it.
-The other three change nothing at the ports:
+The default draw leaves two survivors, and the second draw five.
+None of them changes the ports in a run that the bench can afford:
 
 .. list-table::
    :header-rows: 1
@@ -43,18 +94,27 @@ The other three change nothing at the ports:
      - ``value > 32767`` depends only on the sign and bits 15 and up, and
        flipping bit 9 never moves a value across 32,767; the prover did not
        finish, so it stays a survivor
-   * - 91, a lane accumulator's load condition stuck at 1
-     - the register's clock gate is enabled by the same signal, so the
-       condition matters only with ``scan_en`` high, which the specification
-       does not define for function
+   * - 11 (second draw), the history fill enable with address bit 8 ignored
+     - the second half of the fill writes zero again into the history words
+       that the first half has already cleared, before period 0
+   * - 99 and 106 (second draw), a lane's fill and Farrow strobes without
+       reset
+     - in reset they load from units that are themselves in reset, which
+       drive a fill write of zero at address 0 and no Farrow write.
+       A stray write in the cycle of the assertion is overwritten by the fill
+       that follows every reset.
+   * - 105 (second draw), the first flop of a lane's reset synchronizer
+       without reset
+     - the lane leaves reset one cycle before the others and writes zero to
+       address 0 once more, because the fill unit, still in reset, presents
+       that write
+   * - 109 (second draw), bit 14 of ``FRAME_COUNT`` lost in its increment
+     - it needs 16,384 swaps, and a frame takes 64 periods to load, so about
+       277 million cycles against the bench's limit of 40 s
 
-A second draw (``--seed 2``) passed at exactly the control-logic bar (14 of
-20) and left survivors that a better test should catch: bit 40 of a channel
-sum at SCALE 10 to 25 in the channels 2 and 3 part (it needs 16 or more paths
-on one channel at near full-scale gain), the commit's rate copied every cycle
-instead of at the PATH_COMMIT write (it needs PATH_RATE rewritten while a
-commit is armed), and the ring node's header-after-response state.
-These tests are not written yet.
+The default draw's mutant 91, a lane accumulator's load condition stuck at 1,
+is set aside by the sign-off command, because it shows only with a clock
+gate's test pin high.
 
 Gate level
 ----------

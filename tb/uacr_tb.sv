@@ -34,6 +34,7 @@ module uacr_tb;
   localparam int OP_DRAIN = 10;
   localparam int OP_WAIT_RESPONSE = 11;
   localparam int OP_CORE_RESET_START = 12;
+  localparam int OP_BURST = 13;
 
   // request flags
   localparam int TIMED = 1 << 0;
@@ -533,10 +534,16 @@ module uacr_tb;
   localparam int TAG_REQUEST_FIRST = 1;
   localparam int TAG_REQUEST_LAST = 2;
   localparam int TAG_FOREIGN = 3;
+  localparam int TAG_BURST = 4;
+  // a foreign packet whose latency is exactly the tag minus TAG_EXACT
+  localparam int TAG_EXACT = 16;
 
   logic [47:0] forward_bytes [$];
   longint forward_cycle [$];
   int forward_idles [$];
+  int forward_rule [$];
+  bit burst_active = 0;
+  bit burst_inserted = 0;
   int idles_since_response = 1000;
   logic [47:0] foreign_packet = '0;
 
@@ -593,11 +600,12 @@ module uacr_tb;
     end else if (tag == TAG_REQUEST_LAST) begin
       request_last_sent = 1;
       request_last_time = $realtime;
-    end else if (tag == TAG_FOREIGN) begin
+    end else if (tag >= TAG_FOREIGN) begin
       for (int index = 0; index < 6; index++) foreign_packet[8 * index +: 8] = send_queue[index];
       forward_bytes.push_back(foreign_packet);
       forward_cycle.push_back(ring_cycle);
       forward_idles.push_back(idles_since_response);
+      forward_rule.push_back(tag);
     end
     void'(send_queue.pop_front());
     void'(send_tag.pop_front());
@@ -631,19 +639,32 @@ module uacr_tb;
   task automatic take_packet();
     logic [47:0] bytes;
     longint latency;
+    int rule;
+    int expected;
     for (int index = 0; index < 6; index++) bytes[8 * index +: 8] = packet[index];
     if (forward_bytes.size() != 0 && bytes == forward_bytes[0]) begin
       latency = packet_cycle - forward_cycle[0];
-      if (forward_idles[0] >= 14) packets_exact++;
-      if (forward_idles[0] >= 14 && latency != 3)
-        fail($sformatf("packet %h forwarded after %0d ring cycles, expected 3", bytes, latency));
-      else if (latency < 3 || latency > 9)
-        fail($sformatf("packet %h forwarded after %0d ring cycles", bytes, latency));
+      rule = forward_rule[0];
+      if (rule == TAG_BURST || rule >= TAG_EXACT) begin
+        // behind a response inserted into traffic without idle bytes, every byte leaves six cycles late
+        expected = rule >= TAG_EXACT ? rule - TAG_EXACT : burst_inserted ? 9 : 3;
+        packets_exact++;
+        if (latency != expected)
+          fail($sformatf("packet %h forwarded after %0d ring cycles, expected %0d", bytes, latency, expected));
+      end else begin
+        if (forward_idles[0] >= 14) packets_exact++;
+        if (forward_idles[0] >= 14 && latency != 3)
+          fail($sformatf("packet %h forwarded after %0d ring cycles, expected 3", bytes, latency));
+        else if (latency < 3 || latency > 9)
+          fail($sformatf("packet %h forwarded after %0d ring cycles", bytes, latency));
+      end
       packets_forwarded++;
       void'(forward_bytes.pop_front());
       void'(forward_cycle.pop_front());
       void'(forward_idles.pop_front());
+      void'(forward_rule.pop_front());
     end else if (response_wanted && bytes[7:0] == response_header) begin
+      if (burst_active) burst_inserted = 1;
       response_wanted = 0;
       response_done = 1;
       response_bytes = bytes;
@@ -721,6 +742,7 @@ module uacr_tb;
         OP_DRAIN: drain();
         OP_WAIT_RESPONSE: wait_response(pending_request);
         OP_CORE_RESET_START: core_reset_start(real'(word_of(1)) / 1000.0);
+        OP_BURST: burst(line);
         default: begin
           fail($sformatf("unknown script operation %h at line %0d", word_of(0), pc - 1));
           finish_run();
@@ -774,6 +796,7 @@ module uacr_tb;
     forward_bytes.delete();
     forward_cycle.delete();
     forward_idles.delete();
+    forward_rule.delete();
     send_queue.delete();
     send_tag.delete();
     if (response_wanted) begin
@@ -799,6 +822,51 @@ module uacr_tb;
       send_queue.push_back(bytes[8 * index +: 8]);
       send_tag.push_back(index == 0 ? TAG_FOREIGN : TAG_PLAIN);
     end
+  endtask
+
+  task automatic queue_packet(input logic [47:0] bytes, input int tag);
+    for (int index = 0; index < 6; index++) begin
+      send_queue.push_back(bytes[8 * index +: 8]);
+      send_tag.push_back(index == 0 ? tag : TAG_PLAIN);
+    end
+  endtask
+
+  // Foreign packets follow the pending request back to back, so its response can only go in front of
+  // a header. A few more follow the response, then one after a gap of idle bytes, which absorb part of
+  // the delay or all of it.
+  task automatic burst(input logic [511:0] operation);
+    logic [47:0] base;
+    int limit;
+    int after;
+    int gap;
+    int sent;
+    int extra;
+    line = operation;
+    limit = word_of(1);
+    base = {word_of(3)[15:0], word_of(2)};
+    after = word_of(4);
+    gap = word_of(5);
+    burst_active = 1;
+    burst_inserted = 0;
+    sent = 0;
+    extra = 0;
+    while (sent < limit && !response_lost && !(response_done && extra >= after)) begin
+      if (send_queue.size() < 6) begin
+        queue_packet(base ^ {{4{8'(sent)}}, 16'h0000}, TAG_BURST);
+        sent++;
+        if (response_done) extra++;
+      end
+      @(ring_tick);
+    end
+    if (!burst_inserted)
+      fail($sformatf("no response inserted into %0d packets sent back to back", sent));
+    while (send_queue.size() != 0) @(ring_tick);
+    repeat (gap) @(ring_tick);
+    queue_packet(base ^ 48'hFFFF_FFFF_0000,
+                 TAG_EXACT + ((burst_inserted && gap < 6) ? 9 - gap : 3));
+    wait_response(pending_request);
+    while (send_queue.size() != 0 || forward_bytes.size() != 0) @(ring_tick);
+    burst_active = 0;
   endtask
 
   logic [511:0] pending_request = '0;

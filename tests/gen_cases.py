@@ -31,6 +31,7 @@ OP_LIMIT = 9
 OP_DRAIN = 10
 OP_WAIT_RESPONSE = 11
 OP_CORE_RESET_START = 12
+OP_BURST = 13
 
 # request flags
 TIMED = 1 << 0
@@ -247,6 +248,14 @@ class Script:
         low = packet[0] | (packet[1] << 8) | (packet[2] << 16) | (packet[3] << 24)
         self.emit(OP_FOREIGN, 0, low, packet[4] | (packet[5] << 8))
         self.cursor += FOREIGN_CYCLES
+
+    def burst(self, packet, limit, after, gap):
+        """Packets like packet back to back behind the pending request until after its response,
+        then one more after gap idle bytes."""
+        assert len(packet) == 6
+        low = packet[0] | (packet[1] << 8) | (packet[2] << 16) | (packet[3] << 24)
+        self.emit(OP_BURST, limit, low, packet[4] | (packet[5] << 8), after, gap)
+        self.cursor += REQUEST_CYCLES + (after + 8) * FOREIGN_CYCLES
 
     def drain(self):
         self.emit(OP_DRAIN)
@@ -847,7 +856,7 @@ def frames():
     case = Case('frames', 707)
     script = case.script
     rng = case.rng
-    periods = WIDE_SWAP + WIDE_HOLD * len(WIDE_LEVELS) + 2
+    periods = DEEP_SWAP + DEEP_HOLD * len(DEEP_LEVELS) * len(DEEP_CHANNELS) + 2
     segment = case.segment(periods)
     script.limit(cycle(periods + 12))
     script.wait_sync()
@@ -910,9 +919,26 @@ def frames():
     assert case.write_at(WIDE_SWAP - 1, um.SCALE, 21) == WIDE_SWAP - 1
     assert case.write_at(wide, um.SCALE, 22) == wide
     case.read_at(WIDE_SWAP + 2, um.FRAME_COUNT)
+
+    # channel sums beyond 2^40 at SCALE 25, one channel at a time, where bit 40 alone decides
+    # between saturation and a plain shift
+    deep_steps(segment, DEEP_SWAP)
+    segment.frame(deep_frame(moving), DEEP_SWAP - 1)
+    for index, channel in enumerate(DEEP_CHANNELS):
+        start = DEEP_SWAP + DEEP_HOLD * len(DEEP_LEVELS) * index
+        low = 3 if index == 0 else 2
+        assert case.write_at(start - low, um.CHANNEL_MAP_LO, 0x5555_5555 * channel) == start - low
+        assert case.write_at(start - low + 1, um.CHANNEL_MAP_HI, 0x5555_5555 * channel) == start - low + 1
+        if index == 0:
+            assert case.write_at(start - 1, um.SCALE, DEEP_SCALE) == start - 1
+            case.read_at(start + 2, um.FRAME_COUNT)
     script.drain()
     script.end()
-    case.check = lambda: check_limits(case, segment, (6, 7, 21, 22))
+
+    def check():
+        check_limits(case, segment, (6, 7, 21, 22))
+        check_deep(case, segment)
+    case.check = check
     return case
 
 
@@ -940,6 +966,18 @@ WIDE_SWAP = NARROW_SWAP + 2 * NARROW_PROBES + 1
 WIDE_HOLD = 32
 WIDE_PATHS = 5
 WIDE_LEVELS = [13105, 13109, -13105, -13109, 26212, 26216, -26212, -26216]
+
+
+# deep frame: every tap of DEEP_PATHS paths at full scale, all paths mapped to one channel, and
+# full-scale samples that step every DEEP_HOLD periods, so that I and Q each ramp up to about
+# 1.5 x 2^40 and down to -1.5 x 2^40 in turn
+DEEP_SWAP = WIDE_SWAP + WIDE_HOLD * len(WIDE_LEVELS) + 2
+DEEP_HOLD = 32
+DEEP_PATHS = 24
+DEEP_GAIN = (32767, 32767)
+DEEP_LEVELS = [(32767, -32768), (32767, 32767), (-32768, 32767), (-32768, -32768)]
+DEEP_CHANNELS = [2, 3, 0, 1]
+DEEP_SCALE = 25
 
 
 def channel_paths(moving, count):
@@ -1018,6 +1056,39 @@ def wide_steps(segment, first):
     return first + WIDE_HOLD * WIDE_LEVELS.index(26212)
 
 
+def deep_frame(moving):
+    words = [0] * um.FRAME_WORDS
+    still = [path for path in range(um.PATHS) if path not in moving]
+    assert len(still) >= DEEP_PATHS
+    for path in still[:DEEP_PATHS]:
+        for tap in range(um.TAPS):
+            words[word_index(path, tap)] = um.pack_frame_word(*DEEP_GAIN, 0, 0)
+    return words
+
+
+def deep_steps(segment, first):
+    """The levels in turn for each channel, from the sample that tap 0 of set first reads."""
+    number = first - 2
+    for _ in DEEP_CHANNELS:
+        for level in DEEP_LEVELS:
+            for _ in range(DEEP_HOLD):
+                set_sample(segment, number, level)
+                number += 1
+
+
+def check_deep(case, segment):
+    """Each part of each channel must reach sums in 2^40 to 2^41 - 1 and in -2^41 to -2^40 - 1 at
+    DEEP_SCALE, where bits 41 and up still follow the sign."""
+    windows = [(1 << 40, (1 << 41) - 1), (-(1 << 41), -(1 << 40) - 1)]
+    sums = [total for used, total in zip(segment.scales, segment.sums) if used == DEEP_SCALE]
+    for channel in range(um.CHANNELS):
+        for part in range(2):
+            for low, high in windows:
+                if not any(low <= total[channel][part] <= high for total in sums):
+                    raise ScheduleError(f'{case.name}: no sum of channel {channel} part {part} '
+                                        f'in {low} to {high} at SCALE {DEEP_SCALE}')
+
+
 def check_limits(case, segment, scales):
     """Each part of each channel must have a sum within one output step on either side of both
     limits at every scale."""
@@ -1039,7 +1110,7 @@ def regmap():
     case = Case('regmap', 808)
     script = case.script
     rng = case.rng
-    periods = 112
+    periods = 124
     segment = case.segment(periods)
     script.limit(cycle(periods + 12))
     script.wait_sync()
@@ -1157,6 +1228,17 @@ def regmap():
         script.foreign(case.foreign_packet())
         script.wait_ring(rng.randint(0, 3))
 
+    # traffic without idle bytes behind a request: its response goes in front of a header, and the
+    # bytes behind it leave six cycles late until idle bytes absorb the delay
+    script.drain()
+    script.wait_ring(20)
+    script.request(False, um.ID, expect=um.ID_VALUE, flags=NO_WAIT)
+    script.burst([0xA5, 0x3C, 0x81, 0x00, 0xC1, 0x7E], 40, 3, 2)
+    step = rng.getrandbits(32)
+    script.static(True, um.PATH_STEP, step, flags=NO_WAIT)
+    script.burst([0xC1, 0x5A, 0x12, 0xE1, 0x80, 0x00], 40, 2, 6)
+    script.static(False, um.PATH_STEP)
+
     # with no response in the way, every byte is forwarded three ring cycles later
     script.drain()
     script.wait_ring(20)
@@ -1175,6 +1257,9 @@ def slot_path(slot):
     return 8 * (slot % 4) + slot // 4
 
 
+# a commit sent from this phase lands after phase 128, so the next period's update pass takes it
+CAPTURE_PHASE = 100
+
 # a PATH_COMMIT write held behind a load of path 31 is released near phase 260, and ring
 # resets are swept across that moment
 UNBLOCK_PHASE = 260
@@ -1184,7 +1269,7 @@ def commit_reset():
     case = Case('commit_reset', 909)
     script = case.script
     rng = case.rng
-    periods = 148
+    periods = 159
     segment = case.segment(periods)
     script.limit(cycle(periods + 12))
     script.wait_sync()
@@ -1200,11 +1285,13 @@ def commit_reset():
     script.static(True, um.PATH_RATE, rate_word(1.003))
 
     trials = []
+    used = set()
 
     def hold(period, path, offset=0, width=60_000, at=None, first_read=True):
         """Commit A arms a rate load late in period - 1, commit B waits for it, and the ring is
         reset while B waits; the requests after the reset get their own answers."""
         slot = next(j for j in range(32) if slot_path(j) == path)
+        used.add(path)
         script.static(True, um.PATH_SEL, path)
         delay = delay_word(rng.uniform(2.5, 40.0))
         script.static(True, um.PATH_DELAY, delay)
@@ -1255,10 +1342,63 @@ def commit_reset():
         hold(period, 31, offset, widths[index % 4], at=(period, UNBLOCK_PHASE),
              first_read=index % 2 == 1)
         period += 4
+
+    captures = []
+
+    def capture(period, fields, later):
+        """A commit lands after phase 128 of period - 1, and registers that it copied are written
+        again before the update pass of period takes the load, which keeps the values of the commit's
+        own write."""
+        if cycle(period - 1, CAPTURE_PHASE) < script.cursor:
+            raise ScheduleError(f'period {period} is taken (cursor {script.cursor})')
+        script.wait_at(period - 1, CAPTURE_PHASE)
+        accesses = segment.accesses.setdefault(period, [])
+        accesses.extend(script.pending)
+        script.pending = []
+        script.request(True, um.PATH_COMMIT, fields, flags=TIMED, window=(period - 1, 129, 263))
+        accesses.append((True, um.PATH_COMMIT, fields, None))
+        for address, value in later:
+            script.request(True, address, value, flags=TIMED, window=(period - 1, 129, PERIOD + 120))
+            access = (True, address, value, None)
+            accesses.append(access)
+            captures.append((period, access))
+        script.cursor = cycle(period, 130)
+
+    # rate and path written again while the load is armed, then delay and step
+    first, second, third = rng.sample([path for path in range(16) if path not in used], 3)
+    script.static(True, um.PATH_SEL, first)
+    script.static(True, um.PATH_RATE, rate_word(1.015))
+    capture(149, 2, [(um.PATH_RATE, rate_word(0.985)), (um.PATH_SEL, second)])
+    delay = rng.uniform(3.0, 20.0)
+    script.static(True, um.PATH_SEL, third)
+    script.static(True, um.PATH_DELAY, delay_word(delay))
+    script.static(True, um.PATH_STEP, 0x0080_0000)
+    capture(153, 5, [(um.PATH_DELAY, delay_word(delay + 0.37)), (um.PATH_STEP, -0x0080_0000)])
     script.drain()
     script.end()
-    case.check = lambda: check_held(case, segment, trials)
+
+    def check():
+        check_held(case, segment, trials)
+        check_captured(case, segment, captures)
+    case.check = check
     return case
+
+
+def check_captured(case, segment, captures):
+    """A load that took a register written after its commit must change the outputs."""
+    for period, later in captures:
+        variant = copy.deepcopy(segment)
+        accesses = [access for access in segment.accesses[period] if access is not later]
+        commit = next(index for index, access in enumerate(accesses) if access[1] == um.PATH_COMMIT)
+        variant.accesses[period] = accesses[:commit] + [later] + accesses[commit:]
+        variant.sets = []
+        variant.scales = []
+        variant.sums = []
+        variant.swaps = []
+        case.simulate_segment(variant)
+        if variant.sets == segment.sets:
+            raise ScheduleError(f'{case.name}: a load of register {later[1]:#x} written after its commit '
+                                f'in period {period} changes no output')
 
 
 def check_held(case, segment, trials):
