@@ -51,7 +51,7 @@ EQ_DIR         := build/eq
 EQ_LIBS        := $(IHP_LIBS_SLOW)
 PNR_DIR        := build/uacr/pnr
 
-.PHONY: ci function all synth synth-sky130 equiv-synth layout floorplan grid global-place detail-place place cts global-route detail-route route flow-gate check-floorplan \
+.PHONY: ci function all synth synth-sky130 equiv-synth layout floorplan grid global-place detail-place place cts global-route detail-route route eco flow-gate check-floorplan \
         early early-synth clean FORCE
 
 # Stage stamps: each stage depends on a file with the sha256 of its inputs and the words of its settings. The
@@ -102,8 +102,8 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 
 # Layout stages. Each runs one script of flow/ in the router's session and passes its database to the next
 # through PNR_DIR. A stage's inputs are the database before it, the constraints, its script and what that sources.
-FLOW_ENV = DESIGN_NAME=$(TOP) SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC_FUNC) RESULTS_DIR=$(PNR_DIR) \
-           REPORTS_DIR=$(PNR_DIR)/reports NUM_CORES=$(THREADS) PDK_ROOT=$(PDK_ROOT)
+FLOW_ENV = DESIGN_NAME=$(TOP) SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
+           RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_DIR)/reports NUM_CORES=$(THREADS) PDK_ROOT=$(PDK_ROOT)
 
 flow_sourced = $(addprefix flow/,$(shell sed -n 's/.*source \[file join \[file dirname \[info script\]\] \([^]]*\)\].*/\1/p' $(1) 2>/dev/null))
 flow_inputs = $(sort $(1) $(call flow_sourced,$(1)) $(foreach file,$(call flow_sourced,$(1)),$(call flow_sourced,$(file))))
@@ -127,21 +127,27 @@ $(eval $(call pnr_stage,detail-place,flow/detail_place.tcl,$(PNR_DIR)/3_2_stitch
 $(eval $(call pnr_stage,cts,flow/cts.tcl,$(PNR_DIR)/3_3_detailed.def,4_cts))
 $(eval $(call pnr_stage,global-route,flow/global_route.tcl,$(PNR_DIR)/4_cts.def,5_1_grt))
 $(eval $(call pnr_stage,detail-route,flow/detail_route.tcl,$(PNR_DIR)/5_1_grt.def,5_2_route))
+# setup, hold and removal of both modes repaired on the routed layout, which is then routed again where it changed
+$(eval $(call pnr_stage,eco,flow/eco.tcl,$(PNR_DIR)/5_2_route.def,5_3_eco))
+$(PNR_DIR)/5_3_eco.sha256: flow/spef_scale.py
+
+# the last stage, which the checks, the hand-off and the placed netlist take
+FINAL_STAGE  := 5_3_eco
+PLACED_STAGE := $(FINAL_STAGE)
 
 place: detail-place
 
 route: detail-route
 
-check-floorplan: $(PNR_DIR)/5_2_route.def
-	python3 scripts/check_floorplan.py $(PNR_DIR)/5_2_route.def --chains $(PNR_DIR)/scan_chains.tsv --netlist $(NETLIST)
+check-floorplan: $(PNR_DIR)/$(FINAL_STAGE).def
+	python3 scripts/check_floorplan.py $< --chains $(PNR_DIR)/scan_chains.tsv --netlist $(NETLIST)
 
-layout: route
+layout: eco
 
 # Hand-off: the GDS and the views of the routed layout. The DEF is read with the LEF files that the layout was made
 # with, and every cell and SRAM takes its layout from the kit's GDS.
 FINAL_DIR    := build/uacr/final
 VIEWS_DIR    := build/uacr/views
-FINAL_STAGE  := 5_2_route
 IHP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 LAYOUT_LEFS  := $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef \
                 $(foreach macro,$(IHP_MACROS),$(IHP_REF)/sg13g2_sram/lef/$(macro).lef)
@@ -229,8 +235,9 @@ $(VIEWS_DIR)/checked: flow/check_views.tcl $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/
 	@touch $@
 
 # negative slack or router violations of the routed layout fail unless signoff/pending lists them
-flow-gate: $(PNR_DIR)/5_2_route.def
-	python3 scripts/flow_gate.py --log $(PNR_DIR)/5_2_route.log --stage 5_2_route --drc $(PNR_DIR)/reports/5_2_route_drc.rpt
+flow-gate: $(PNR_DIR)/$(FINAL_STAGE).def
+	python3 scripts/flow_gate.py --log $(PNR_DIR)/$(FINAL_STAGE).log --stage $(FINAL_STAGE) \
+	  --drc $(PNR_DIR)/reports/$(FINAL_STAGE)_drc.rpt
 
 all: synth synth-sky130 equiv-synth layout
 

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Give the block's LEF abstract its L outline.
 
-The router writes the abstract of the bounding box. The notch is read off the routed DEF (the placement
-blockage in the die's northeast corner and the layers blocked over it), and the abstract gets an OVERLAP
-obstruction of the L and an obstruction over the notch on each blocked layer that it does not cover yet.
+The router writes the abstract of the bounding box, with every layer in use blocked over all of it. The notch is
+read off the routed DEF (the placement blockage in the die's northeast corner). The notch is no part of the block,
+because the chip's DAC interface sits there, so every obstruction is cut back to the L and the abstract gets an
+OVERLAP obstruction of the L. The block's own routing blockage over the notch stays in its DEF only.
 """
 
 import argparse
@@ -15,7 +16,6 @@ def read_def(path):
     units = None
     die = None
     placement = []
-    layers = {}
     in_blockages = False
     with open(path) as handle:
         for line in handle:
@@ -33,30 +33,30 @@ def read_def(path):
             elif in_blockages:
                 pairs = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
                 rect = [int(number) for pair in pairs for number in pair]
-                if len(rect) != 4:
-                    continue
-                layer = re.search(r"LAYER (\S+)", line)
-                if layer:
-                    layers.setdefault(layer.group(1), []).append(tuple(rect))
-                elif "PLACEMENT" in line:
+                if len(rect) == 4 and "PLACEMENT" in line:
                     placement.append(tuple(rect))
     if units is None or die is None:
         sys.exit(f"{path}: no units or die area")
-    return units, die, placement, layers
+    return units, die, placement
 
 
-def find_notch(die, placement, layers):
+def find_notch(die, placement):
     corner = [rect for rect in placement
               if rect[2] == die[2] and rect[3] == die[3] and rect[0] > die[0] and rect[1] > die[1]]
     if len(corner) != 1:
         sys.exit(f"expected one placement blockage in the die's northeast corner, found {len(corner)}")
-    notch = corner[0]
-    blocked = sorted(name for name, rects in layers.items()
-                     if any(rect[2] == die[2] and rect[3] == die[3] and rect[0] >= notch[0] and rect[1] >= notch[1]
-                            for rect in rects))
-    if not blocked:
-        sys.exit("no layer is blocked over the notch")
-    return notch, blocked
+    return corner[0]
+
+
+def cut(rect, notch):
+    """The pieces of a rectangle that lie outside the notch."""
+    x0, y0, x1, y1 = rect
+    nx0, ny0, nx1, ny1 = notch
+    if min(x1, nx1) <= max(x0, nx0) or min(y1, ny1) <= max(y0, ny0):
+        return [rect]
+    pieces = [(x0, y0, x1, max(y0, ny0)), (x0, min(y1, ny1), x1, y1),
+              (x0, max(y0, ny0), max(x0, nx0), min(y1, ny1)), (min(x1, nx1), max(y0, ny0), x1, min(y1, ny1))]
+    return [piece for piece in pieces if piece[2] > piece[0] and piece[3] > piece[1]]
 
 
 def microns(value, units):
@@ -75,8 +75,10 @@ def obstruction_layers(lines, start, end, units):
         if words[:1] == ["LAYER"]:
             layer = words[1]
             found.setdefault(layer, [])
-        elif words[:1] == ["RECT"] and layer is not None:
+        elif words[:1] == ["RECT"] and layer is not None and len(words) == 6:
             found[layer].append(tuple(round(float(value) * units) for value in words[1:5]))
+        elif words:
+            sys.exit(f"obstruction statement not understood: {line.strip()}")
     return found
 
 
@@ -88,8 +90,11 @@ def main():
     parser.add_argument("--macro", required=True)
     arguments = parser.parse_args()
 
-    units, die, placement, layers = read_def(arguments.def_file)
-    notch, blocked = find_notch(die, placement, layers)
+    units, die, placement = read_def(arguments.def_file)
+    notch = find_notch(die, placement)
+    # the abstract counts from the die's lower left corner
+    notch = (notch[0] - die[0], notch[1] - die[1], notch[2] - die[0], notch[3] - die[1])
+    width, height = die[2] - die[0], die[3] - die[1]
 
     with open(arguments.lef_in) as handle:
         lines = handle.readlines()
@@ -109,27 +114,23 @@ def main():
         obs_start, obs_end = macro_end, macro_end + 1
     present = obstruction_layers(lines, obs_start + 1, obs_end, units)
 
-    added = []
-    if "OVERLAP" in present:
-        print(f"{arguments.lef_out}: OVERLAP already given, left as written")
-    else:
-        # the L as two rectangles: the south half, and the northwest quarter above it
-        south = (die[0], die[1], die[2], notch[1])
-        northwest = (die[0], notch[1], notch[0], die[3])
-        added += ["    LAYER OVERLAP ;\n", rect_line(south, units), rect_line(northwest, units)]
-    for layer in blocked:
-        covered = any(rect[0] <= notch[0] and rect[1] <= notch[1] and rect[2] >= notch[2] and rect[3] >= notch[3]
-                      for rect in present.get(layer, []))
-        if not covered:
-            added += [f"    LAYER {layer} ;\n", rect_line(notch, units)]
-    lines[obs_end:obs_end] = added
+    # the L as two rectangles: the south half, and the northwest quarter above it
+    present["OVERLAP"] = [(0, 0, width, notch[1]), (0, notch[1], notch[0], height)]
+    written = []
+    trimmed = []
+    for layer, rects in present.items():
+        pieces = [piece for rect in rects for piece in cut(rect, notch)]
+        if pieces != rects:
+            trimmed.append(layer)
+        written.append(f"    LAYER {layer} ;\n")
+        written += [rect_line(piece, units) for piece in pieces]
+    lines[obs_start + 1:obs_end] = written
 
     with open(arguments.lef_out, "w") as handle:
         handle.writelines(lines)
     notch_text = " ".join(microns(value, units) for value in notch)
-    added_layers = [line.split()[1] for line in added if line.split()[:1] == ["LAYER"]]
-    print(f"{arguments.lef_out}: notch {notch_text}, blocked on {' '.join(blocked)}; "
-          f"added {' '.join(added_layers) if added_layers else 'nothing'}")
+    print(f"{arguments.lef_out}: notch {notch_text} left open; obstructions cut back to the L on "
+          f"{' '.join(trimmed) if trimmed else 'no layer'}")
 
 
 if __name__ == "__main__":

@@ -34,7 +34,12 @@ foreach box [$master getObstructions] {
 puts "views: abstract [$master getName], [expr {[$master getWidth] / 1000.0}] x [expr {[$master getHeight] / 1000.0}] um,\
   [llength $lef_pins] signal pins, supplies [lsort $supply_pins], obstructions on [lsort [dict keys $obstructions]]"
 
-# the L: overlap area and the notch blocked on every layer of the grid
+# The L: overlap area, every layer of the grid blocked over both parts of the
+# L, and no obstruction in the notch, where the chip's DAC interface routes.
+set width [$master getWidth]
+set height [$master getHeight]
+set half_width [expr {$width / 2}]
+set half_height [expr {$height / 2}]
 if {![dict exists $obstructions OVERLAP]} {
   fail "the abstract has no OVERLAP outline"
 } else {
@@ -43,26 +48,39 @@ if {![dict exists $obstructions OVERLAP]} {
     lassign $box x0 y0 x1 y1
     set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
   }
-  set share [expr {$area / (double([$master getWidth]) * [$master getHeight])}]
+  set share [expr {$area / (double($width) * $height)}]
   puts "views: outline covers [format %.3f $share] of the bounding box"
   if {abs($share - 0.75) > 0.001} {
     fail "the outline is no L of three quarters"
   }
 }
-set half_width [expr {[$master getWidth] / 2}]
-set half_height [expr {[$master getHeight] / 2}]
 foreach layer $blocked_layers {
-  set covered 0
-  foreach box [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}] {
-    lassign $box x0 y0 x1 y1
-    if {$x0 <= $half_width && $y0 <= $half_height && $x1 >= [$master getWidth] && $y1 >= [$master getHeight]} {
-      set covered 1
+  set boxes [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+  foreach {part part_box} [list south [list 0 0 $width $half_height] northwest [list 0 $half_height $half_width $height]] {
+    lassign $part_box part_x0 part_y0 part_x1 part_y1
+    set covered 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x0 <= $part_x0 && $y0 <= $part_y0 && $x1 >= $part_x1 && $y1 >= $part_y1} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      fail "$layer is not blocked over the $part part of the L"
     }
   }
-  if {!$covered} {
-    fail "$layer is not blocked over the notch"
+}
+set in_notch 0
+dict for {layer boxes} $obstructions {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x1 > $half_width && $y1 > $half_height} {
+      fail "$layer obstruction [join $box { }] reaches into the notch"
+      incr in_notch
+    }
   }
 }
+puts "views: $in_notch obstructions in the notch"
 
 # netlist ports, buses taken bit by bit
 set netlist [open $views_dir/$design_name.v]

@@ -4,6 +4,7 @@ set platform_dir  [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR
 set sram_dir      [expr {[info exists ::env(SRAM_DIR)] ? $::env(SRAM_DIR) : "$::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram"}]
 set netlist_files [expr {[info exists ::env(SYNTH_NETLIST_FILES)] ? $::env(SYNTH_NETLIST_FILES) : "build/$design_name/synth/$design_name.v"}]
 set sdc_file      [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/$design_name.sdc"}]
+set shift_sdc     [expr {[info exists ::env(SHIFT_SDC_FILE)] ? $::env(SHIFT_SDC_FILE) : "constraints/${design_name}_shift.sdc"}]
 set results_dir   [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/$design_name/pnr"}]
 set reports_dir   [expr {[info exists ::env(REPORTS_DIR)] ? $::env(REPORTS_DIR) : "$results_dir/reports"}]
 set num_cores     [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
@@ -14,8 +15,10 @@ set corner_libraries {
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
 
-# cells that no repair may use: the kit's reserved cells and the clock gates
-set dont_use_cells {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1}
+# Cells that no repair may use: the kit's reserved cells and the clock gates.
+# The decap cells are barred too, because the router refills the gaps that
+# its antenna diodes leave and a decap cell there breaks Metal1 spacing (M1.b).
+set dont_use_cells {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_decap_*}
 
 set sram_masters {
   RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -83,6 +86,10 @@ set stack_strap_width 1.0
 
 # placement
 set place_density       0.62
+# one buffer at the pin of every port that switches, taken into a region
+# whose edge lies this close
+set port_buffer_cell    sg13g2_buf_4
+set port_region_reach   20.0
 # Timing-driven global placement packs the lanes' logic along their paths and
 # left the northwest arm's strip over global-route capacity; placement timing
 # holds without it.
@@ -141,6 +148,14 @@ set macro_clock_trials   6
 # extracted wires, and a hold margin that the SRAM inputs need.
 set setup_margin 0.10
 set hold_margin  0.10
+
+# ECO on the routed layout, both modes: setup at the slow corner, hold and
+# removal at the fast one. Sign-off extracts the slow corner with maximum and
+# the fast corner with minimum RC, so the extracted capacitance is scaled to
+# about those before repair.
+set eco_setup_margin    0.02
+set eco_hold_margin     0.05
+set corner_capacitance  {slow 1.12 fast 0.88}
 
 # antennas and fill
 set antenna_cell sg13g2_antennanp

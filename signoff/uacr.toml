@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/uacr/synth/uacr.v"
-def = "build/uacr/pnr/5_2_route.def"
+def = "build/uacr/pnr/5_3_eco.def"
 gds = "build/uacr/final/uacr.gds"
 
 # activity of the bench's workload run; the feed points come from the included file
@@ -125,3 +125,7 @@ scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset.first_q", "u_ring_reset.second_q"]
 reason = "ring reset pin, asserted asynchronously and released through its synchronizer"
+
+# Over 10,000 cells the kit's extra rules run on one core for over an hour; they are left out as at a release.
+[decks]
+extra_rules = false
