@@ -3,7 +3,7 @@
 
 SCAN_DIR       := build/scan
 SCAN_THREADS   ?= 4
-PLACED_STAGE   ?= 5_2_route
+PLACED_STAGE   ?= 5_3_eco
 PLACED_NETLIST := $(SCAN_DIR)/netlist/$(TOP).v
 SCAN_CHAINS    := $(SCAN_DIR)/netlist/scan_chains.tsv
 SCAN_CLOCKS    := clk ring_clk
