@@ -54,3 +54,13 @@ fix.
      - 0
      - 1.65 (routed, no fill)
      - ``layout.rst``
+   * - 62% outline, port buffers and ECO
+     - 0b74ac0
+     - ECO on the routed layout
+     - +0.064 (sign-off +0.105)
+     - 0
+     - +0.093 (sign-off +0.090)
+     - 550 tracks on 421 edges, reserve only
+     - 0
+     - 1.65
+     - ``outline.rst``, ``eco.rst``
