@@ -37,8 +37,9 @@ set target_utilization 0.62
 set die_aspect         1.06
 set half_width_step    0.48
 set half_height_step   3.78
-# DIE_SIZE fixes the outline as "width height" once it is frozen
-set die_size_override  [expr {[info exists ::env(DIE_SIZE)] ? $::env(DIE_SIZE) : ""}]
+# The outline is frozen with the RTL at 62.0% on the L (runs/freeze.rst).
+# DIE_SIZE, as "width height", overrides it.
+set die_size_override  [expr {[info exists ::env(DIE_SIZE)] ? $::env(DIE_SIZE) : "2473.92 2336.04"}]
 # The west and east margins are routing channels beside the macros on the
 # outer edges; the rows stop less far short of the notch.
 set core_margin_x      30.24
