@@ -106,6 +106,13 @@ proc place_macro {inst x y orient} {
   odb::dbBlockage_create [ord::get_db_block] [dbu [expr {max($x1, 0)}]] [dbu [expr {max($y1, 0)}]] \
     [dbu [expr {min($x2, $::die_width)}]] [dbu [expr {min($y2, $::die_height)}]]
   lappend keepouts $keepout
+
+  # The macro's Metal1 obstruction counts as wide metal, which needs 0.22 um
+  # of space (rule M1.e) where the router keeps only the 0.18 um of narrow
+  # lines; a Metal1 blockage a little larger than the macro holds wires off.
+  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer Metal1] \
+    [dbu [expr {$x - $::macro_metal1_margin}]] [dbu [expr {$y - $::macro_metal1_margin}]] \
+    [dbu [expr {$x + $width + $::macro_metal1_margin}]] [dbu [expr {$y + $height + $::macro_metal1_margin}]]
   puts [format "macro %-60s %-32s %-2s at %9.3f %9.3f" [$inst getName] [$master getName] $orient $x $y]
 }
 proc macro_size {inst} {

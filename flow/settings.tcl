@@ -55,6 +55,7 @@ set notch_spacing      0.21
 # macro keep-out in um: pin edge and the other three edges
 set halo_pin_edge   30.0
 set halo_other_edge 10.0
+set macro_metal1_margin 0.30
 set macro_edge_gap  12.0
 
 # front end: bank cluster towards the inner side of the southwest quarter,

@@ -167,14 +167,26 @@ def reconnect(args):
 
 def ungate(args):
     text = read(args.netlist)
-    port = re.escape(f"scan_out[{args.chain}]")
-    for instance, (cell, start, end) in statements(text).items():
-        if re.search(r"\.\w+\(\s*" + port + r"\s*\)", text[start:end]):
-            text, old = replace_pin(text, statements(text), instance, args.pin, "1'b1")
+    cells = statements(text)
+    net = f"scan_out[{args.chain}]"
+    # back from the port through its buffers to the gate that has the pin
+    for _ in range(8):
+        driver = None
+        for instance, (cell, start, end) in cells.items():
+            if re.search(r"\.X\(\s*" + re.escape(net) + r"\s*\)", text[start:end]):
+                driver = (instance, cell, start, end)
+                break
+        if driver is None:
+            print(f"nothing drives {net} on the way to scan_out[{args.chain}]")
+            return 1
+        instance, cell, start, end = driver
+        if connection(text[start:end], args.pin):
+            text, old = replace_pin(text, cells, instance, args.pin, "1'b1")
             write(args.output, text)
-            print(f"{instance} ({cell}) drives scan_out[{args.chain}]: pin {args.pin} ({old}) tied high")
+            print(f"{instance} ({cell}) gates scan_out[{args.chain}]: pin {args.pin} ({old}) tied high")
             return 0
-    print(f"nothing drives scan_out[{args.chain}]")
+        net = connection(text[start:end], "A").group(1).strip()
+    print(f"no gate with pin {args.pin} within eight cells of scan_out[{args.chain}]")
     return 1
 
 
