@@ -51,7 +51,7 @@ EQ_DIR         := build/eq
 EQ_LIBS        := $(IHP_LIBS_SLOW)
 PNR_DIR        := build/uacr/pnr
 
-.PHONY: ci function all synth synth-sky130 equiv-synth layout floorplan grid global-place detail-place place cts global-route detail-route route eco flow-gate check-floorplan \
+.PHONY: ci signoff clock-report function all synth synth-sky130 equiv-synth layout floorplan grid global-place detail-place place cts global-route detail-route route eco flow-gate check-floorplan \
         early early-synth clean FORCE
 
 # Stage stamps: each stage depends on a file with the sha256 of its inputs and the words of its settings. The
@@ -251,13 +251,21 @@ early-synth: $(NETLIST)
 clean:
 	rm -rf $(SYNTH_DIR) $(SKY130_DIR) $(EQ_DIR) $(PNR_DIR)
 
+# insertion delay and skew of the core clock, and the macros' early clock
+clock-report: $(PNR_DIR)/$(FINAL_STAGE).def
+	python3 scripts/clock_report.py $(PNR_DIR)/$(FINAL_STAGE).log --stage $(FINAL_STAGE)
+
+# every level from a clean checkout to GDS and the views, the project's own checks, then the whole sign-off
+signoff: ci clock-report gds views
+	signoff run signoff/uacr.toml
+
 # lock, bench, coverage and mutants on the RTL
 function:
 	signoff run signoff/uacr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # every landing: the RTL checks, then the flow at full size as far as it goes, its netlist's equivalence, the
 # constraints on the placed layout and the floorplan targets
-ci: tools-present function equiv-synth check-kits match xcheck match-faults flow-gate check-floorplan early scan-sim equiv-placed scan-faults
+ci: tools-present function equiv-synth check-kits match xcheck match-faults flow-gate clock-report check-floorplan early scan-sim equiv-placed scan-faults
 
 # reference match, kit check and four-state check
 include tools/match.mk
