@@ -64,3 +64,23 @@ fix.
      - 0
      - 1.65
      - ``outline.rst``, ``eco.rst``
+   * - first whole sign-off
+     - 0b74ac0
+     - sign-off, FAIL on DRC
+     - +0.105
+     - 0
+     - +0.090
+     -
+     - 2 (M1.e, sign-off DRC)
+     - 1.65
+     - ``eco.rst``, ``signoff.rst``
+   * - Metal1 kept off the macros, whole sign-off
+     - 0b74ac0
+     - sign-off, PASS
+     - +0.367
+     - 0
+     - +0.092
+     - reserve only
+     - 0
+     - 1.65
+     - ``signoff.rst``
