@@ -98,3 +98,24 @@ median of 265 um and at most 587 um away inside the combiner regions, which
 the 2.8 ns output budget allows.
 The ECO adds hold buffers on func paths as well, because it repairs all
 four scenes at once.
+
+Metal1 beside the macros
+------------------------
+
+The first whole sign-off run on this layout failed only the DRC:
+
+.. code-block:: text
+
+   FAIL  drc  rule/M1.e: 2 of 'M1.e Min. space of Metal1 lines if, at least one line is wider
+              than 0.15 um and the parallel run is more than 1.0 um is 0.22 um'
+              at (812.67, 1554.60), (1667.49, 386.58)
+
+Both markers lay under the pin edge of a gain macro (lanes 2 and 0), where
+the router had run the macro's own input wire (``A_DIN[63]`` of lane 2) on
+Metal1 0.19 um below the macro.
+The macro's Metal1 obstruction counts as wide metal, which needs 0.22 um,
+while the router kept the 0.18 um of narrow lines.
+The floorplan now puts a Metal1 blockage 0.3 um larger than each macro around
+it; the pins are on Metal2 and are reached from below as before.
+The rerouted block met setup by 0.330 ns and hold by 0.083 ns in the flow,
+with no router violation, and the next whole sign-off run passed the DRC.
