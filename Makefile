@@ -51,7 +51,7 @@ EQ_DIR         := build/eq
 EQ_LIBS        := $(IHP_LIBS_SLOW)
 PNR_DIR        := build/uacr/pnr
 
-.PHONY: ci signoff clock-report function all synth synth-sky130 equiv-synth layout floorplan grid global-place detail-place place cts global-route detail-route route eco flow-gate check-floorplan \
+.PHONY: ci signoff layout-checks clock-report function all synth synth-sky130 equiv-synth layout floorplan grid global-place detail-place place cts global-route detail-route route eco flow-gate check-floorplan \
         early early-synth clean FORCE
 
 # Stage stamps: each stage depends on a file with the sha256 of its inputs and the words of its settings. The
@@ -251,6 +251,11 @@ early-synth: $(NETLIST)
 clean:
 	rm -rf $(SYNTH_DIR) $(SKY130_DIR) $(EQ_DIR) $(PNR_DIR)
 
+# the sign-off command's macro, supply and routing checks on the routed layout: illegal macros, unconnected
+# supplies and unrouted nets
+layout-checks: $(PNR_DIR)/$(FINAL_STAGE).def
+	signoff run signoff/uacr.toml --only macros,grid,routing -j $(THREADS) --out build/signoff/layout-checks
+
 # insertion delay and skew of the core clock, and the macros' early clock
 clock-report: $(PNR_DIR)/$(FINAL_STAGE).def
 	python3 scripts/clock_report.py $(PNR_DIR)/$(FINAL_STAGE).log --stage $(FINAL_STAGE)
@@ -265,7 +270,7 @@ function:
 
 # every landing: the RTL checks, then the flow at full size as far as it goes, its netlist's equivalence, the
 # constraints on the placed layout and the floorplan targets
-ci: tools-present function equiv-synth check-kits match xcheck match-faults flow-gate clock-report check-floorplan early scan-sim equiv-placed scan-faults
+ci: tools-present function equiv-synth check-kits match xcheck match-faults flow-gate layout-checks clock-report check-floorplan early scan-sim equiv-placed scan-faults
 
 # reference match, kit check and four-state check
 include tools/match.mk
