@@ -80,3 +80,20 @@ The shift mode's crossings were not searched, and the equivalence checks hold
 ``scan_en`` at 0, so the shift mode's function rests on the scan shift
 simulation.
 ``runs/signoff.csv`` holds the run's figures for later comparison.
+
+From a clean checkout
+---------------------
+
+``make signoff THREADS=12`` in a fresh clone of commit 681c2f9 rebuilt
+everything from the committed files (both syntheses, the layout through the
+ECO stage, the GDS and views, and every check of ``make ci``) and ended in 27
+min 32 s with:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS uacr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+so the layout repeats and its figures lie within 2% of ``runs/signoff.csv``.
+Layout results depend on the thread count; both runs used 12 threads, and CI
+uses 8.
