@@ -54,7 +54,7 @@ for name in sorted(masters):
     if layout.cell(name).is_empty():
         errors.append(f"master {name} has no layout in {' '.join(cell_gds)}")
 
-# The SRAM layouts carry a few empty bit-cell helpers of their own; those are listed, not failed.
+# The SRAM layouts carry a few empty bit-cell subcells of their own; those are listed, not failed.
 placed_cells = set(masters)
 empty_below = sorted(cell.name for cell in layout.each_cell()
                      if cell.is_empty() and not cell.name.startswith(via_prefix) and cell.name not in placed_cells
