@@ -95,5 +95,6 @@ min 32 s with:
    SIGNOFF PASS uacr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 so the layout repeats and its figures lie within 2% of ``runs/signoff.csv``.
-Layout results depend on the thread count; both runs used 12 threads, and CI
-uses 8.
+Both runs used 12 threads; CI's clean run of commit b56e44b at 8 threads
+(16 min 40 s) gave the same flow figures, setup +0.330 ns and hold +0.083 ns
+after the ECO stage.
