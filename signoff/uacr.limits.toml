@@ -78,3 +78,9 @@ max = 264
 [[goal]]
 figure = "bench_latency_cycles"
 max = 552
+
+# outline fixed at RTL freeze: 2,473.92 x 2,336.04 um bounding box, 62% utilization on the L
+[[goal]]
+figure = "die_area_um2"
+min = 5779170
+max = 5779180
