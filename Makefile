@@ -270,10 +270,13 @@ function:
 
 # every landing: the RTL checks, then the flow at full size as far as it goes, its netlist's equivalence, the
 # constraints on the placed layout and the floorplan targets
-ci: tools-present function equiv-synth check-kits match xcheck match-faults flow-gate layout-checks clock-report check-floorplan early scan-sim equiv-placed scan-faults
+ci: tools-present function regfile-bench equiv-synth check-kits match xcheck match-faults flow-gate layout-checks clock-report check-floorplan early scan-sim equiv-placed scan-faults
 
 # reference match, kit check and four-state check
 include tools/match.mk
 
 # placed netlist, scan shift simulation and equivalence with the scan stitched in
 include tools/scan.mk
+
+# unit benches
+include tools/unit.mk
