@@ -543,7 +543,14 @@ Ring reset
 
 While ``ring_rst_n`` is low, ``ring_out`` is zero and no packet is forwarded
 or answered.
-A request that was pending is dropped without a response.
+A reset that is asserted while a packet is leaving ``ring_out`` cuts it, and
+the rest of the packet leaves as zero bytes, which the next node takes as
+data.
+A cut request is therefore carried out downstream with zero bytes in place of
+the missing ones, and a cut response reaches the host as a shorter value with
+status done.
+A request for the block that was pending is lost: its response is never sent,
+or is cut as above if it had started.
 A write that the core had already taken is completed in the core, and the
 core's side of the mailbox returns to idle once it has seen the request
 fall.
@@ -571,5 +578,36 @@ was reset while the core was held by a commit), it completes the access that
 it has taken but never acknowledges it, and returns to idle.
 Otherwise its late acknowledge could be taken by the ring side as the answer
 to a new request.
-After a ring reset the ring's parser starts between packets, so the upstream
-node must send at least six idle bytes after the ring reset is released.
+Ring resynchronization
+~~~~~~~~~~~~~~~~~~~~~~
+
+A ring reset of the block alone can end while a packet is passing, and the
+byte that follows may be a payload byte equal to a header.
+After its ring reset the node therefore decodes nothing and sends an idle
+byte in place of every byte that arrives, until it has seen five consecutive
+idle bytes on ``ring_in``.
+From the next byte on it forwards and decodes as usual.
+The count starts with the byte sampled at the third ``ring_clk`` rising edge
+after ``ring_rst_n`` rises (the first, in ``test_mode``), which is the first
+byte that the node samples out of reset.
+Packets that arrive before the node is synchronized, requests for the block
+among them, are lost without a response.
+The earliest request that the block serves after a ring reset has its header
+in the sixth byte that the node samples.
+
+Five consecutive zero bytes always end between packets.
+If none of them is an idle byte, they are bytes 1 to 5 of one packet, which
+then ends with the fifth.
+Otherwise the first idle byte among them lies between packets, and every
+byte after it is idle, since a packet starts with a header whose bit 7 is set.
+Either way the next byte is an idle byte or a header.
+The cut packet's remaining bytes are not forwarded, because a node
+downstream that has seen only zero bytes would take a payload byte with
+bit 7 set as a header of its own.
+
+The host cannot know that the block's ring domain alone was reset, and sees
+it only as a request without a response.
+After a response time-out it must send at least five idle bytes before its
+next packet.
+A host that leaves a single idle byte between packets would otherwise keep a
+freshly reset node from synchronizing.

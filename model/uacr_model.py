@@ -394,3 +394,51 @@ class Writer:
                 if current < len(self.offers):
                     valid_from = max(self.offers[current][0], cycle + 1)
         return accepted, written, sample_of
+
+
+# ring packets
+PACKET_BYTES = 6
+RESYNC_IDLES = 5
+
+
+class RingNode:
+    """Bytes that a ring node sends for the bytes that it takes from ring_in, in order and without
+    the forwarding delay, and the headers that it decodes. Responses are not modelled.
+
+    After its own ring reset the node starts unsynchronized: it decodes nothing and sends an idle
+    byte for every byte until it has taken RESYNC_IDLES zero bytes in a row, and it forwards and
+    decodes from the next byte on.
+    """
+
+    # five zero bytes in a row always end between packets. If none of them is an idle byte, they
+    # are bytes 1 to 5 of one packet. Otherwise every byte after the first idle one is idle too,
+    # because only a header (bit 7 set) starts a packet. Either way the next byte is an idle byte
+    # or a header.
+
+    def __init__(self, node, synced=False):
+        self.node = node
+        self.synced = synced
+        self.idle_run = 0
+        self.left = 0
+        self.taking = False
+        self.taken = 0
+        self.headers = []
+
+    def step(self, byte):
+        self.taken += 1
+        if not self.synced:
+            self.idle_run = self.idle_run + 1 if byte == 0 else 0
+            self.synced = self.idle_run == RESYNC_IDLES
+            return 0
+        if self.left:
+            self.left -= 1
+            return 0 if self.taking else byte
+        if byte & 0x80:
+            self.headers.append((self.taken - 1, byte))
+            self.taking = not byte & 0x40 and (byte & 0x1F) == self.node
+            self.left = PACKET_BYTES - 1
+            return 0 if self.taking else byte
+        return byte
+
+    def run(self, stream):
+        return [self.step(byte) for byte in stream]

@@ -15,6 +15,7 @@ module uacr_ring_node #(
 );
 
   localparam int BUFFER_DEPTH = 6;
+  localparam logic [2:0] SYNC_IDLE_BYTES = 3'd5;
 
   localparam logic [7:0] STATUS_DONE = 8'h00;
   localparam logic [7:0] STATUS_CORE_RESET = 8'h01;
@@ -28,6 +29,8 @@ module uacr_ring_node #(
   logic           ack_sync;
   logic           busy_sync;
 
+  logic           synced_q;
+  logic [2:0]     idle_run_q;
   logic [7:0]     in_q;
   logic [2:0]     position_q;
   logic           take_q;
@@ -80,8 +83,24 @@ module uacr_ring_node #(
     .q     (busy_sync)
   );
 
+  // After a ring reset the node may be inside a packet. It decodes nothing and forwards only idle bytes until
+  // five zero bytes in a row have arrived, which always end between packets.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      synced_q <= 1'b0;
+      idle_run_q <= 3'd0;
+    end else if (!synced_q) begin
+      if (ring_in == 8'd0) begin
+        idle_run_q <= idle_run_q + 3'd1;
+        synced_q <= (idle_run_q == SYNC_IDLE_BYTES - 3'd1);
+      end else begin
+        idle_run_q <= 3'd0;
+      end
+    end
+  end
+
   // input register and packet position (0: header or idle, 1 to 5: packet byte)
-  assign is_header = (position_q == 3'd0) && in_q[7];
+  assign is_header = synced_q && (position_q == 3'd0) && in_q[7];
   assign my_header = is_header && !in_q[6] && (in_q[4:0] == RING_NODE);
   assign take_off = my_header || ((position_q != 3'd0) && take_q);
   assign request_complete = (position_q == 3'd5) && accept_q;
@@ -208,8 +227,8 @@ module uacr_ring_node #(
       middle_packet_q <= 1'b0;
       middle_header_q <= 1'b0;
     end else begin
-      middle_q <= take_off ? 8'd0 : in_q;
-      middle_packet_q <= !take_off && ((position_q != 3'd0) || in_q[7]);
+      middle_q <= (take_off || !synced_q) ? 8'd0 : in_q;
+      middle_packet_q <= synced_q && !take_off && ((position_q != 3'd0) || in_q[7]);
       middle_header_q <= is_header && !take_off;
     end
   end

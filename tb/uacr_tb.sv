@@ -6,9 +6,13 @@ module uacr_tb;
   localparam int STROBE_PHASE = 7;
   localparam int WRITE_SLOT = 10;
   localparam int FILL_LIMIT = 600;
-  // the upstream node sends six idle bytes after ring_rst_n rises, so a header is the seventh byte
-  localparam int RING_HOLDOFF = 6;
+  // After ring_rst_n rises the node samples nothing for two edges (its reset synchronizer) and then needs
+  // five idle bytes to synchronize, so the host sends seven idle bytes and a header is the eighth byte.
+  localparam int RESET_SYNC_EDGES = 2;
+  localparam int RESYNC_IDLES = 5;
+  localparam int RING_HOLDOFF = RESET_SYNC_EDGES + RESYNC_IDLES;
   localparam real RING_NS = 50.0;
+  localparam real RING_START_NS = 11.73;
 
   localparam int MAX_SEGMENTS = 512;
   localparam int MAX_TX = 4096;
@@ -35,6 +39,7 @@ module uacr_tb;
   localparam int OP_WAIT_RESPONSE = 11;
   localparam int OP_CORE_RESET_START = 12;
   localparam int OP_BURST = 13;
+  localparam int OP_STREAM = 14;
 
   // request flags
   localparam int TIMED = 1 << 0;
@@ -47,6 +52,9 @@ module uacr_tb;
   localparam int NOT_BEFORE = 1 << 7;
   localparam int NO_WAIT = 1 << 8;
   localparam int PULSE_AT_PHASE = 1 << 9;
+
+  // stream flags
+  localparam int STREAM_ANCHOR = 1 << 0;
 
   // segment and run flags
   localparam int ZERO_OUTPUTS = 1 << 0;
@@ -131,6 +139,8 @@ module uacr_tb;
              packets_exact, ready_low_checks, words_timed);
     $display("ring: %0d responses with status 01, %0d lost in a ring reset, %0d with the alternative value",
              responses_reset, responses_lost, values_alternative);
+    $display("ring: %0d streams through a ring reset of the block alone, %0d ring_out bytes compared in them",
+             streams_run, stream_bytes);
     if (responses_checked != 0)
       $display("ring: request to response %0.1f clk cycles on average, %0.1f at most",
                round_trip_sum / period_ns / responses_checked, round_trip_max / period_ns);
@@ -155,7 +165,7 @@ module uacr_tb;
   end
 
   initial begin
-    #11.73;
+    #(RING_START_NS);
     forever begin
       ring_clk = 1;
       #(RING_NS / 2.0);
@@ -564,20 +574,77 @@ module uacr_tb;
   longint packet_cycle = 0;
   real packet_time = 0.0;
 
+  // stream: the upstream node sends given bytes through a ring reset of the block alone, and every byte of
+  // ring_out is compared
+  localparam int ANCHOR_LIMIT = 400;
+  bit stream_on = 0;
+  bit stream_anchor = 0;
+  bit stream_waiting = 0;
+  int stream_position = 0;
+  int stream_prefix = 0;
+  int stream_total = 0;
+  int stream_main = -1;
+  int stream_waited = 0;
+  int stream_release = 0;
+  logic [7:0] stream_in [$];
+  logic [7:0] stream_out [$];
+  int streams_run = 0;
+  int stream_bytes = 0;
+
+  // the node's synchronization, followed from the bytes that it is sent
+  bit node_synced = 0;
+  int node_idle_run = 0;
+  longint node_free_cycle = 0;
+
   // rising edges of ring_clk since ring_rst_n was last released
   always @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) ring_edges = 0;
-    else if (ring_edges < 8) ring_edges++;
+    if (!ring_rst_n) begin
+      ring_edges = 0;
+      node_synced = 0;
+      node_idle_run = 0;
+    end else if (ring_edges < 8) begin
+      ring_edges++;
+    end
   end
 
   always @(negedge ring_clk) begin
     ring_cycle++;
     if (verbose && (ring_in !== 8'h00 || ring_out !== 8'h00 || !ring_rst_n))
       $display("%0.1f ns ring cycle %0d: in %h out %h reset_n %b", $realtime, ring_cycle, ring_in, ring_out, ring_rst_n);
-    ring_receive();
-    ring_send();
+    if (stream_on) begin
+      stream_step();
+    end else begin
+      ring_receive();
+      ring_send();
+    end
     -> ring_tick;
   end
+
+  // the byte driven now is sampled at rising edge ring_edges + 1 after the release
+  task automatic node_takes(input logic [7:0] value);
+    if (!ring_rst_n) begin
+      node_synced = 0;
+      node_idle_run = 0;
+      return;
+    end
+    if (node_synced || ring_edges + 1 <= (test_mode ? 0 : RESET_SYNC_EDGES)) return;
+    node_idle_run = value == 8'h00 ? node_idle_run + 1 : 0;
+    if (node_idle_run == RESYNC_IDLES) begin
+      node_synced = 1;
+      node_free_cycle = ring_cycle + 4;
+    end
+  endtask
+
+  task automatic check_unsynced_out();
+    if (ring_rst_n && (!node_synced || ring_cycle < node_free_cycle) && ring_out !== 8'h00)
+      fail($sformatf("ring_out %h before the node has taken five idle bytes after its ring reset", ring_out));
+  endtask
+
+  function automatic bit on_ring_edge(input real at);
+    real offset;
+    offset = at - RING_START_NS - RING_NS * $floor((at - RING_START_NS) / RING_NS);
+    return offset < 0.0005 || offset > RING_NS - 0.0005;
+  endfunction
 
   task automatic ring_send();
     int tag;
@@ -585,14 +652,19 @@ module uacr_tb;
       send_queue.delete();
       send_tag.delete();
       ring_in <= 8'h00;
+      node_takes(8'h00);
       return;
     end
     if (ring_edges < RING_HOLDOFF || send_queue.size() == 0) begin
       ring_in <= 8'h00;
+      node_takes(8'h00);
       if (idles_since_response < 1000) idles_since_response++;
       return;
     end
+    if (send_queue[0] != 8'h00 && !node_synced)
+      fail($sformatf("the host sends %h before the node has taken five idle bytes after its ring reset", send_queue[0]));
     ring_in <= send_queue[0];
+    node_takes(send_queue[0]);
     tag = send_tag[0];
     if (tag == TAG_REQUEST_FIRST) begin
       request_first_sent = 1;
@@ -619,6 +691,7 @@ module uacr_tb;
       ring_reset_taken();
       return;
     end
+    check_unsynced_out();
     if (packet_count == 0) begin
       if (ring_out === 8'h00) return;
       if (ring_out[7] !== 1'b1) begin
@@ -634,6 +707,39 @@ module uacr_tb;
       packet_count = 0;
       take_packet();
     end
+  endtask
+
+  // the bytes before the main part are a prefix; with an anchor the main part starts when the block's
+  // response appears on ring_out
+  task automatic stream_step();
+    logic [7:0] value;
+    if (!ring_rst_n && ring_out !== 8'h00 && $realtime != ring_reset_time)
+      fail($sformatf("ring_out %h in ring reset", ring_out));
+    check_unsynced_out();
+    if (stream_waiting) begin
+      if (ring_out === 8'h00) begin
+        ring_in <= 8'h00;
+        node_takes(8'h00);
+        stream_waited++;
+        if (stream_waited > ANCHOR_LIMIT) begin
+          fail($sformatf("stream %0d: no response within %0d ring cycles", streams_run, ANCHOR_LIMIT));
+          stream_on = 0;
+        end
+        return;
+      end
+      stream_waiting = 0;
+    end
+    stream_bytes++;
+    if (ring_out !== stream_out[stream_position])
+      fail($sformatf("stream %0d, cycle %0d (release after cycle %0d): ring_out %h, expected %h", streams_run,
+                     stream_position - stream_prefix, stream_release, ring_out, stream_out[stream_position]));
+    value = stream_in[stream_position];
+    ring_in <= value;
+    node_takes(value);
+    if (stream_position >= stream_prefix) stream_main = stream_position - stream_prefix;
+    stream_position++;
+    if (stream_anchor && stream_position == stream_prefix) stream_waiting = 1;
+    if (stream_position == stream_total) stream_on = 0;
   endtask
 
   task automatic take_packet();
@@ -743,6 +849,7 @@ module uacr_tb;
         OP_WAIT_RESPONSE: wait_response(pending_request);
         OP_CORE_RESET_START: core_reset_start(real'(word_of(1)) / 1000.0);
         OP_BURST: burst(line);
+        OP_STREAM: stream(line);
         default: begin
           fail($sformatf("unknown script operation %h at line %0d", word_of(0), pc - 1));
           finish_run();
@@ -812,7 +919,15 @@ module uacr_tb;
     ring_reset_taken();
     #(width);
     if (ring_out !== 8'h00) fail($sformatf("ring_out %h at the end of a ring reset of %0.1f ns", ring_out, width));
+    check_release_time();
     ring_rst_n = 1;
+  endtask
+
+  // The host counts the node's synchronizer edges with no margin, and a release on a rising edge leaves it
+  // to the order of events whether that edge counts.
+  task automatic check_release_time();
+    if (on_ring_edge($realtime))
+      fail($sformatf("ring_rst_n released on a ring_clk rising edge at %0.3f ns", $realtime));
   endtask
 
   task automatic foreign(input logic [511:0] operation);
@@ -867,6 +982,68 @@ module uacr_tb;
     wait_response(pending_request);
     while (send_queue.size() != 0 || forward_bytes.size() != 0) @(ring_tick);
     burst_active = 0;
+  endtask
+
+  // The reset is asserted and released 35 ns after a falling edge, 10 ns after the rising edge, so that the
+  // bench at the falling edge and a downstream node at the rising edge see the same bytes.
+  task automatic stream(input logic [511:0] operation);
+    int flags;
+    int lines;
+    int assertion;
+    bit asserted;
+    bit released;
+    logic [511:0] data;
+    line = operation;
+    flags = word_of(1);
+    stream_prefix = word_of(2);
+    stream_total = stream_prefix + word_of(3);
+    assertion = word_of(4);
+    stream_release = word_of(5);
+    lines = word_of(6);
+    stream_in.delete();
+    stream_out.delete();
+    for (int index = 0; index < lines; index++) begin
+      data = script_mem[pc];
+      pc++;
+      for (int entry = 0; entry < 32; entry++) begin
+        if (stream_in.size() < stream_total) begin
+          stream_in.push_back(data[16 * entry +: 8]);
+          stream_out.push_back(data[16 * entry + 8 +: 8]);
+        end
+      end
+    end
+    if (stream_in.size() != stream_total || stream_release <= assertion)
+      fail($sformatf("stream of %0d bytes malformed at line %0d", stream_total, pc - lines - 1));
+    if (send_queue.size() != 0 || forward_bytes.size() != 0 || response_wanted || packet_count != 0)
+      fail("a stream started with ring traffic pending");
+    streams_run++;
+    stream_position = 0;
+    stream_main = -1;
+    stream_waited = 0;
+    stream_anchor = (flags & STREAM_ANCHOR) != 0;
+    stream_waiting = stream_anchor && stream_prefix == 0;
+    asserted = 0;
+    released = 0;
+    stream_on = 1;
+    while (stream_on) begin
+      @(ring_tick);
+      if (!asserted && stream_main == assertion) begin
+        #(RING_NS * 0.7);
+        if (verbose) $display("%0.1f ns ring reset of the block alone", $realtime);
+        ring_reset_time = $realtime;
+        ring_rst_n = 0;
+        asserted = 1;
+      end else if (asserted && !released && stream_main == stream_release) begin
+        #(RING_NS * 0.7);
+        check_release_time();
+        ring_rst_n = 1;
+        released = 1;
+      end
+    end
+    if (!released) begin
+      fail($sformatf("stream %0d ended before its release", streams_run));
+      ring_rst_n = 1;
+    end
   endtask
 
   logic [511:0] pending_request = '0;
