@@ -51,7 +51,7 @@ EQ_DIR         := build/eq
 EQ_LIBS        := $(IHP_LIBS_SLOW)
 PNR_DIR        := build/uacr/pnr
 
-.PHONY: ci signoff layout-checks clock-report function all synth synth-sky130 equiv-synth layout floorplan grid global-place detail-place place cts global-route detail-route route eco flow-gate check-floorplan \
+.PHONY: ci signoff layout-checks clock-report dac-registers function all synth synth-sky130 equiv-synth layout floorplan grid global-place detail-place place cts global-route detail-route route eco flow-gate check-floorplan \
         early early-synth clean FORCE
 
 # Stage stamps: each stage depends on a file with the sha256 of its inputs and the words of its settings. The
@@ -256,6 +256,18 @@ clean:
 layout-checks: $(PNR_DIR)/$(FINAL_STAGE).def
 	signoff run signoff/uacr.toml --only macros,grid,routing -j $(THREADS) --out build/signoff/layout-checks
 
+# distance of the dac registers to their pins, and clock-to-output at the slow and fast corners, each corner in a
+# session of its own
+DAC_DIR := build/uacr/dac
+
+dac-registers: $(DAC_DIR)/slow.tsv $(DAC_DIR)/fast.tsv scripts/dac_registers.py
+	python3 scripts/dac_registers.py $(DAC_DIR)/slow.tsv $(DAC_DIR)/fast.tsv --table $(DAC_DIR)/dac.tsv
+
+$(DAC_DIR)/%.tsv: $(PNR_DIR)/$(FINAL_STAGE).def flow/dac_report.tcl flow/settings.tcl $(SDC_FUNC)
+	@mkdir -p $(@D)
+	@$(FLOW_ENV) DAC_DIR=$(DAC_DIR) DAC_CORNER=$* DAC_STAGE=$(FINAL_STAGE) $(call pnr_run,flow/dac_report.tcl) \
+	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
 # insertion delay and skew of the core clock, and the macros' early clock
 clock-report: $(PNR_DIR)/$(FINAL_STAGE).def
 	python3 scripts/clock_report.py $(PNR_DIR)/$(FINAL_STAGE).log --stage $(FINAL_STAGE)
@@ -270,7 +282,7 @@ function:
 
 # every landing: the RTL checks, then the flow at full size as far as it goes, its netlist's equivalence, the
 # constraints on the placed layout and the floorplan targets
-ci: tools-present function regfile-bench equiv-synth check-kits match xcheck match-faults flow-gate layout-checks clock-report check-floorplan early scan-sim equiv-placed scan-faults
+ci: tools-present function regfile-bench equiv-synth check-kits match xcheck match-faults flow-gate layout-checks clock-report dac-registers check-floorplan early scan-sim equiv-placed scan-faults
 
 # reference match, kit check and four-state check
 include tools/match.mk

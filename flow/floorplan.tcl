@@ -524,5 +524,7 @@ dict for {lane boxes} $lane_boxes {
     [dict get $unit_prefixes $lane] [expr {100.0 * $area / $room}]]
 }
 
+source [file join [file dirname [info script]] dac_front.tcl]
+
 write_db $results_dir/1_floorplan.odb
 write_def $results_dir/1_floorplan.def

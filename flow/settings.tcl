@@ -112,6 +112,11 @@ set combiner_reach {se 0.0 nw 375.0}
 # corner lane and the lane whose strip it shares
 set lane_trades {1 0}
 
+# dac registers within this reach of their notch edge, with room for a port
+# buffer beside each
+set dac_front_reach 36.0
+set dac_front_gap   4.32
+
 # wrapper registers in the rows in front of their macro's pin edge: rows taken
 # and space left beside each register for its enable mux
 set front_rows 6
@@ -154,8 +159,10 @@ set hold_margin  0.10
 # ECO on the routed layout, both modes: setup at the slow corner, hold and
 # removal at the fast one. Sign-off extracts the slow corner with maximum and
 # the fast corner with minimum RC, so the extracted capacitance is scaled to
-# about those before repair.
-set eco_setup_margin    0.02
+# about those before repair. The setup margin also sizes drivers on paths
+# that the routed wires brought near the clock: at 0.02 a buf_1 was left
+# driving 0.17 pF into a lane's multiplier, 22 ps from failing.
+set eco_setup_margin    0.10
 set eco_hold_margin     0.05
 set corner_capacitance  {slow 1.12 fast 0.88}
 
