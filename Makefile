@@ -1,7 +1,9 @@
 include tools/tools.mk
 
 TOP     := uacr
-THREADS ?= 8
+# The layout depends on the thread count, so every build whose figures are reported (CI, make signoff, the
+# release) runs with this one.
+THREADS := 8
 RESETS  := rst_n ring_rst_n
 
 .DEFAULT_GOAL := all
