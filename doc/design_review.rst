@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it and worked concrete cases through it.
-A second review of the plan found the cases D1 to D4.
+A second review of the plan found the cases D1 to D6.
+The change that D6 led to, the ring node's resynchronization after its own
+reset, was reviewed by reading before it was made, and its findings are the
+rows N1 to N4.
 Each row below is a fault that the case showed, the change that followed and
 the test or run that covers it.
 Rows marked "found in the specification" came up while the schedule and the
@@ -147,3 +150,64 @@ mailbox were written down.
        access and never acknowledges it.
      - bench run ``commit_reset``: 27 ring resets while a commit is held,
        each followed by a new request
+   * - D5
+     - A host write of a path's tracker fields could be overwritten by the
+       update pass that reads and writes the same path, or by the fill after
+       a core reset.
+     - medium
+     - The host writes the path fields only through ``PATH_COMMIT``, which
+       the tracker applies inside its own update pass; a ring request that
+       reaches the core during the fill is answered with status 0x01 and not
+       carried out.
+     - bench run ``commit_reset``: nine delay commits to one path landing
+       at phases 200 to 222, in the cycles in which the update pass reads
+       and writes back that path's step among them; bench run
+       ``reset_ring``: a ``SCALE`` write and a ``PATH_COMMIT`` during the
+       fill, answered with status 0x01 and not carried out
+   * - D6
+     - A ring reset of the block alone while a foreign packet passed left the
+       parser between packets in mid-packet, so a payload byte equal to the
+       block's request header (0x81 or 0xA1) was decoded and a register
+       written.
+       The first answer, six idle bytes from the upstream node after the
+       reset, was a condition that node cannot know to keep.
+     - high
+     - After its ring reset the node decodes nothing until it has seen five
+       consecutive idle bytes (chapter Interface, Ring resynchronization).
+     - bench run ``commit_reset``, ring part
+   * - N1
+     - Forwarding a cut packet's tail during resynchronization moved the
+       hazard downstream: the next node, between packets after seeing only
+       zeros, took a payload byte with bit 7 set as its own header.
+     - high
+     - Until it is synchronized the node sends an idle byte in place of
+       every byte that arrives, and the packets in that window are lost.
+     - bench run ``commit_reset``, ring part: only idle bytes and whole packets on
+       ``ring_out`` after every release
+   * - N2
+     - A request for the block in the first cycle after the release was
+       forwarded and returned to the host as a request.
+     - medium
+     - Covered by N1's fix; the specification states that such a request is
+       lost without a response.
+     - bench run ``commit_reset``, ring part: a request in the first cycle after the
+       release
+   * - N3
+     - Waiting for six idle bytes left a node blind under a host that polls
+       with one idle byte between packets, and the stated host condition
+       could not be kept; five zero bytes already fix the framing.
+     - medium
+     - The node synchronizes after five idle bytes, and the host sends at
+       least five idle bytes after a response time-out.
+     - bench run ``commit_reset``, ring part: a request right after exactly five idle
+       bytes, served in the first allowed cycle
+   * - N4
+     - A ring reset while a packet leaves ``ring_out`` completes it
+       downstream with zero bytes, so the next node carries out a cut write,
+       and a cut response reads as a shorter value with status done.
+     - medium
+     - None in the design, since ``ring_out`` is zero in reset; the
+       specification states the outcome and no longer says that a pending
+       request is dropped without a response.
+     - chapter Interface, Ring reset; bench run ``commit_reset``, ring part checks the
+       bytes that leave ``ring_out`` during and after each reset

@@ -32,6 +32,7 @@ OP_DRAIN = 10
 OP_WAIT_RESPONSE = 11
 OP_CORE_RESET_START = 12
 OP_BURST = 13
+OP_STREAM = 14
 
 # request flags
 TIMED = 1 << 0
@@ -44,6 +45,9 @@ STATUS_RESET = 1 << 6
 NOT_BEFORE = 1 << 7
 NO_WAIT = 1 << 8
 PULSE_AT_PHASE = 1 << 9
+
+# stream flags
+STREAM_ANCHOR = 1 << 0
 
 OPEN = 0x7FFF_FFFF
 SEGMENT_MARK = 0x5E65_0000
@@ -61,6 +65,12 @@ REQUEST_CYCLES = 140
 FOREIGN_CYCLES = 48
 TRIGGER_PHASE = 20
 WINDOW = (20, 120)
+
+# ring_clk edges that the reset synchronizer spends after ring_rst_n rises, the forwarding delay in
+# ring cycles, and the host's response time-out in ring cycles
+RESET_SYNC_EDGES = 2
+FORWARD_CYCLES = 3
+RESPONSE_TIMEOUT = 64
 
 HARDWARE_REGISTERS = {um.STATUS, um.UNDERRUN_COUNT, um.DELAY_LIMIT, um.RATE_LIMIT,
                       um.SET_COUNT, um.FRAME_COUNT}
@@ -198,6 +208,10 @@ class Script:
             flags |= PULSE_AT_PHASE
         else:
             pulse_at = (0, 0)
+            # the pulse is counted from the rising edge that takes the last byte
+            if flags & RING_PULSE and (pulse[0] + pulse[1]) % (1000 * int(RING_NS)) == 0:
+                raise ScheduleError(f'a ring reset of {pulse[1]} ps at offset {pulse[0]} ps is released on '
+                                    'a rising edge of ring_clk')
         line = self.emit(OP_REQUEST, flags, data, expect, mask, alternative, window[0],
                          window[1] | (window[2] << 16), pulse[0], pulse[1],
                          not_before[0], not_before[1], pulse_at[0], pulse_at[1],
@@ -259,6 +273,21 @@ class Script:
 
     def drain(self):
         self.emit(OP_DRAIN)
+
+    def stream(self, ring_in, ring_out, assertion, release, prefix=0, anchor=False):
+        """Bytes sent and expected, one pair per ring cycle, through a ring reset of the block alone
+        asserted after main cycle assertion and released after main cycle release."""
+        assert len(ring_in) == len(ring_out) and release > assertion
+        entries = list(zip(ring_in, ring_out))
+        chunks = [entries[index:index + 32] for index in range(0, len(entries), 32)]
+        self.emit(OP_STREAM, STREAM_ANCHOR if anchor else 0, prefix, len(entries) - prefix, assertion,
+                  release, len(chunks))
+        for chunk in chunks:
+            words = [0] * 16
+            for index, (byte_in, byte_out) in enumerate(chunk):
+                words[index // 2] |= (byte_in | (byte_out << 8)) << (16 * (index % 2))
+            self.lines.append(words)
+        self.cursor += int(len(entries) * RING_NS / CLK_NS) + 1
 
     def core_reset(self, width_ps):
         self.emit(OP_CORE_RESET, width_ps)
@@ -639,7 +668,10 @@ def reset_ring():
         script.wait_ns(40)
         script.ring_reset(width)
         script.request(True, um.SCALE, 5, flags=STATUS_RESET)
+        # a tracker load requested in the fill is refused as well, so none is pending in period 0
+        script.request(True, um.PATH_COMMIT, 7, flags=STATUS_RESET)
         script.wait_sync()
+        script.timed(0, False, um.STATUS, mask=um.COMMIT_PENDING)
         script.request(False, um.SCALE, expect=15)
         script.request(True, um.SCALE, 6)
         script.request(False, um.SCALE, expect=6)
@@ -1264,21 +1296,32 @@ CAPTURE_PHASE = 100
 # resets are swept across that moment
 UNBLOCK_PHASE = 260
 
+# commits sent from these phases land 44 to 50 cycles later, across the update pass's read of
+# slot 20 at phase 208 and the write-back that follows it
+SWEEP_SLOT = 20
+SWEEP_TRIGGERS = range(156, 174, 2)
+SWEEP_FIRST = 157
+
 
 def commit_reset():
     case = Case('commit_reset', 909)
     script = case.script
     rng = case.rng
-    periods = 159
+    periods = SWEEP_FIRST + 2 * len(SWEEP_TRIGGERS) + 4
+    limit = script.emit(OP_LIMIT, 0, 0)
+
+    # the ring trials first, and a core reset that brings the registers back to their reset values
+    ring_cycles = ring_sync(case)
+    script.core_reset(100_000)
+
     segment = case.segment(periods)
-    script.limit(cycle(periods + 12))
     script.wait_sync()
-    case.periodic_samples(segment, 0, periods)
+    case.periodic_samples(segment, 0, 159)
     segment.frame(case.random_frame(gain=9000, slope=1500), FIRST_COMPLETE, -1)
     case.write_at(0, um.FRAME_LEN, FRAME_LENGTH)
     case.write_at(1, um.SCALE, 19)
 
-    # a request as the seventh byte after a ring reset, after the six idle bytes
+    # a request in the first cycle that a ring reset allows, behind seven idle bytes
     for width in (4_000, 30_000, 130_000):
         script.ring_reset(width)
         script.request(False, um.ID, expect=um.ID_VALUE)
@@ -1327,7 +1370,7 @@ def commit_reset():
 
     # before the first frame: each path keeps its load, which shows once the gains are in
     late_slots = list(range(31, 15, -1))
-    offsets = [150_000, 300_000, 500_000, 750_000, 1_000_000, 1_300_000, 1_700_000, 2_100_000]
+    offsets = [150_000, 300_000, 500_000, 760_000, 1_000_000, 1_300_000, 1_700_000, 2_110_000]
     widths = [4_000, 30_000, 60_000, 200_000]
     period = 6
     for index, offset in enumerate(offsets):
@@ -1374,14 +1417,52 @@ def commit_reset():
     script.static(True, um.PATH_DELAY, delay_word(delay))
     script.static(True, um.PATH_STEP, 0x0080_0000)
     capture(153, 5, [(um.PATH_DELAY, delay_word(delay + 0.37)), (um.PATH_STEP, -0x0080_0000)])
+
+    # a delay commit of the path in slot 20 that lands while the update pass reads or writes back that
+    # path; the next pass must take it
+    swept = []
+    script.static(True, um.PATH_SEL, slot_path(SWEEP_SLOT))
+    for index, trigger in enumerate(SWEEP_TRIGGERS):
+        period = SWEEP_FIRST + 2 * index
+        script.static(True, um.PATH_DELAY, delay_word(rng.uniform(2.5, 40.0)))
+        if cycle(period - 1, trigger) < script.cursor:
+            raise ScheduleError(f'period {period} is taken (cursor {script.cursor})')
+        script.wait_at(period - 1, trigger)
+        accesses = segment.accesses.setdefault(period, [])
+        accesses.extend(script.pending)
+        script.pending = []
+        script.request(True, um.PATH_COMMIT, 1, flags=TIMED, window=(period - 1, 129, 263))
+        access = (True, um.PATH_COMMIT, 1, None)
+        accesses.append(access)
+        swept.append((period, access))
+    case.periodic_samples(segment, 159, periods)
     script.drain()
     script.end()
+    limit[1] = ring_cycles + cycle(periods + 12)
 
     def check():
         check_held(case, segment, trials)
         check_captured(case, segment, captures)
+        check_swept(case, segment, swept)
     case.check = check
     return case
+
+
+def check_swept(case, segment, swept):
+    """A commit that lands after phase 128 of period P - 1 must show in the outputs from set P + 1."""
+    for period, commit in swept:
+        variant = copy.deepcopy(segment)
+        variant.accesses[period] = [access for access in segment.accesses[period] if access is not commit]
+        variant.sets = []
+        variant.scales = []
+        variant.sums = []
+        variant.swaps = []
+        case.simulate_segment(variant)
+        differ = [number for number, (ours, theirs) in enumerate(zip(segment.sets, variant.sets))
+                  if ours != theirs]
+        if not differ or differ[0] != period + 1:
+            raise ScheduleError(f'{case.name}: the commit landing in period {period - 1} first shows in set '
+                                f'{differ[0] if differ else None}')
 
 
 def check_captured(case, segment, captures):
@@ -1498,6 +1579,207 @@ def slot_rule():
     return case
 
 
+# foreign packets whose payload holds request headers of this node (0x81, 0xA1) and of the next (0x82,
+# 0xA2); each 0xA1 is followed by the address of a register that the run reads back
+SYNC_PACKETS = [
+    [0x82, 0xA1, 0x09, 0x81, 0xA2, 0x82],
+    [0xA2, 0x81, 0x0A, 0xA1, 0x0A, 0x82],
+    [0xC1, 0x00, 0xA1, 0x08, 0x81, 0xA2],
+    [0xA2, 0xA2, 0x82, 0xA1, 0x0B, 0x81],
+    [0x9E, 0x81, 0xA1, 0x01, 0x00, 0xA2],
+    [0xE2, 0xA1, 0x03, 0x82, 0xA1, 0x09],
+    [0x82, 0x00, 0x81, 0x00, 0x00, 0x00],
+    [0x82, 0x00, 0x00, 0x00, 0x00, 0x00],
+]
+
+READ_BACK = (um.SCALE, um.FRAME_LEN, um.CHANNEL_MAP_LO, um.CHANNEL_MAP_HI, um.PATH_SEL, um.PATH_DELAY,
+             um.PATH_RATE, um.PATH_STEP)
+
+
+def first_taken(release):
+    """Index of the first ring_in byte that the node samples after a release 35 ns after edge release."""
+    return release + RESET_SYNC_EDGES + 1
+
+
+def ring_expect(ring_in, assertion, release, leaving=None):
+    """ring_out at each falling edge of ring_clk, for ring_in driven at the falling edges and a reset of
+    the block alone from 35 ns after edge assertion to 35 ns after edge release.
+
+    Up to the reset the node forwards, or sends the bytes leaving (its own response) in their place.
+    Returns the bytes and the node as it is after the last one."""
+    expected = [0] * len(ring_in)
+    if leaving is None:
+        before = um.RingNode(NODE, synced=True)
+        for index in range(assertion + 1):
+            sent = before.step(ring_in[index])
+            if index + FORWARD_CYCLES <= assertion:
+                expected[index + FORWARD_CYCLES] = sent
+        check_decoded(before)
+    else:
+        assert assertion < len(leaving)
+        expected[:assertion + 1] = leaving[:assertion + 1]
+    after = um.RingNode(NODE)
+    for index in range(first_taken(release), len(ring_in)):
+        sent = after.step(ring_in[index])
+        if index + FORWARD_CYCLES < len(ring_in):
+            expected[index + FORWARD_CYCLES] = sent
+    check_decoded(after)
+    check_framing(ring_in, expected, release)
+    return expected, after
+
+
+def check_decoded(node):
+    for _, header in node.headers:
+        if not header & 0x40 and (header & 0x1F) == NODE:
+            raise ScheduleError(f'a stream decodes a request {header:#x} for the block')
+
+
+def check_framing(ring_in, expected, release):
+    """After the release only idle bytes and whole packets that were sent may leave."""
+    parser = um.RingNode(NODE, synced=True)
+    parser.run(ring_in)
+    sent = {tuple(ring_in[index:index + um.PACKET_BYTES]) for index, _ in parser.headers}
+    index = release + 1
+    while index < len(expected):
+        if expected[index] == 0:
+            index += 1
+            continue
+        packet = tuple(expected[index:index + um.PACKET_BYTES])
+        if len(packet) == um.PACKET_BYTES and (not packet[0] & 0x80 or packet not in sent):
+            raise ScheduleError(f'the model sends {packet} after a release')
+        index += um.PACKET_BYTES
+
+
+def synced_at(ring_in, release):
+    """Index of the byte with which the node synchronizes after the release, or None."""
+    node = um.RingNode(NODE)
+    for index in range(first_taken(release), len(ring_in)):
+        node.step(ring_in[index])
+        if node.synced:
+            return index
+    return None
+
+
+def ring_sync(case):
+    """Streams through ring resets of the block alone, in a segment of their own that leaves the ring
+    idle. Returns the cycles that they need at most."""
+    script = case.script
+    rng = random.Random(1212)
+    case.segment(4, ZERO_OUTPUTS)
+    script.wait_sync()
+    case.trials = 0
+    first_allowed = 0
+    forwarded = 0
+
+    # registers away from their reset values, so that a stray write shows
+    for address in (um.PATH_SEL, um.PATH_DELAY, um.PATH_RATE, um.PATH_STEP):
+        script.static(True, address, rng.getrandbits(32) & um.FIELDS[address])
+
+    def read_back():
+        for address in READ_BACK:
+            script.static(False, address)
+
+    def packets(count, gaps):
+        stream, starts = [], []
+        for _ in range(count):
+            stream.extend([0] * rng.choice(gaps))
+            starts.append(len(stream))
+            stream.extend(rng.choice(SYNC_PACKETS))
+        return stream, starts
+
+    def closing(stream, release):
+        """Idle bytes up to the node's synchronization, or five more if it is synchronized."""
+        if synced_at(stream, release) is not None:
+            return stream + [0] * um.RESYNC_IDLES
+        while synced_at(stream, release) is None:
+            stream = stream + [0]
+        return stream
+
+    def served(index):
+        """A request in the cycle after the stream, which is the first that the node allows when the
+        stream ends with its synchronization."""
+        choice = index % 4
+        if choice == 0:
+            script.request(False, um.ID, expect=um.ID_VALUE)
+        elif choice == 1:
+            script.static(True, um.PATH_STEP, rng.getrandbits(32))
+        else:
+            script.static(False, rng.choice(READ_BACK))
+
+    def run(stream, expected, assertion, release, prefix=(), anchor=False):
+        nonlocal first_allowed, forwarded
+        if synced_at(stream, release) == len(stream) - 1:
+            first_allowed += 1
+        if any(expected[first_taken(release):]):
+            forwarded += 1
+        script.drain()
+        script.stream(list(prefix) + stream, [0] * len(prefix) + expected, assertion, release,
+                      prefix=len(prefix), anchor=anchor)
+        served(case.trials)
+        case.trials += 1
+
+    # foreign packets cut after byte cut on ring_out, and the node's first byte after the release is
+    # byte first of a later packet
+    for cut in range(um.PACKET_BYTES):
+        for first in range(um.PACKET_BYTES):
+            stream, starts = packets(4, (0, 0, 1, 2))
+            stream = [0, 0] + stream
+            starts = [start + 2 for start in starts]
+            assertion = starts[0] + FORWARD_CYCLES + cut
+            target = next(start + first for start in starts if first_taken(assertion + 1) <= start + first)
+            release = target - RESET_SYNC_EDGES - 1
+            stream += packets(rng.randint(1, 3), (0, 1, 2, 3, 4, 5, 7))[0]
+            stream = closing(stream, release)
+            expected, _ = ring_expect(stream, assertion, release)
+            run(stream, expected, assertion, release)
+    read_back()
+
+    # the block's response cut after byte cut, with foreign packets from the cycle that it appears
+    response = [0xC0 | NODE, 0x00] + [(um.ID_VALUE >> (8 * index)) & 0xFF for index in range(4)]
+    request = [0x80 | NODE, um.ID, 0, 0, 0, 0]
+    for cut in range(um.PACKET_BYTES):
+        for first in range(um.PACKET_BYTES):
+            stream, starts = packets(5, (0, 0, 1))
+            target = next(start + first for start in starts if first_taken(cut + 1) <= start + first)
+            release = target - RESET_SYNC_EDGES - 1
+            stream = closing(stream, release)
+            expected, _ = ring_expect(stream, cut, release, leaving=response)
+            run(stream, expected, cut, release, prefix=request, anchor=True)
+    read_back()
+
+    # a request for the block after the release, in the first ring_clk cycle, in the node's first byte
+    # and after four idle bytes, is lost; the host sends its next packet after a response time-out
+    lost = [[0xA0 | NODE, um.PATH_STEP, 0xA1, 0x0B, 0x81, 0xA2],
+            [0x80 | NODE, um.ID, 0x81, 0xA1, 0x0B, 0x82]]
+    for offset in (1, RESET_SYNC_EDGES + 1, RESET_SYNC_EDGES + um.RESYNC_IDLES):
+        for packet in lost:
+            release = 2 + rng.randint(0, 3)
+            stream = [0] * (release + offset) + packet + [0] * RESPONSE_TIMEOUT
+            expected, after = ring_expect(stream, 1, release)
+            assert after.synced and not any(expected)
+            script.drain()
+            script.stream(stream, expected, 1, release)
+            script.static(False, um.PATH_STEP)
+            case.trials += 1
+
+    # a request right after the five idle bytes that the node needs is served
+    for index in range(4):
+        release = 2 + index
+        stream = [0] * first_taken(release) + [0] * um.RESYNC_IDLES
+        expected, _ = ring_expect(stream, 1, release)
+        assert synced_at(stream, release) == len(stream) - 1
+        run(stream, expected, 1, release)
+    read_back()
+    script.drain()
+
+    # some streams end as the node synchronizes, and in others it forwards packets before their end
+    if first_allowed < 20 or forwarded < 10:
+        raise ScheduleError(f'{case.name}: {first_allowed} requests in the first allowed cycle, '
+                            f'{forwarded} streams with packets forwarded after the release')
+    case.summary = f'{first_allowed} requests in the first allowed cycle, {forwarded} streams forwarding'
+    return 2 * script.cursor + 20000
+
+
 def main():
     builders = [workload, latency, reset_ring, core_reset, flow, tracker, frames, regmap,
                 commit_reset, loader, slot_rule]
@@ -1514,7 +1796,8 @@ def main():
                    for name in os.listdir(os.path.join(CASES, case.name)))
         print(f'{case.name}: {len(case.segments)} segments, {sum(s.periods for s in case.segments)} '
               f'periods, {len(case.script.lines)} script lines, {size} bytes'
-              + (f', {case.trials} trials' if hasattr(case, 'trials') else ''))
+              + (f', {case.trials} trials' if hasattr(case, 'trials') else '')
+              + (f', {case.summary}' if hasattr(case, 'summary') else ''))
 
 
 if __name__ == '__main__':
