@@ -129,3 +129,67 @@ reason = "ring reset pin, asserted asynchronously and released through its synch
 # Over 10,000 cells the kit's extra rules run on one core for over an hour; they are left out as at a release.
 [decks]
 extra_rules = false
+
+# faults of the project's own checks
+# The final DEF is taken as built (make -o), so that a patched flow script or RTL file does not start the layout
+# again in the copy. The layout's stamps, which hold the thread count, are then not read, and THREADS=4 is safe.
+[[fault]]
+patch = "tests/faults/scan_ring_chain_input.patch"
+build = "make -o build/uacr/pnr/5_3_eco.def THREADS=4 netlist-placed && python3 tests/faults/damage.py pin build/scan/netlist/uacr.v --chains build/scan/netlist/scan_chains.tsv --instance chain:8:0 --pin SCD --like chain:0:0"
+command = "make -o build/uacr/pnr/5_3_eco.def THREADS=4 scan-sim"
+says = "SCAN FAIL"
+needs = ["build/uacr/pnr/5_3_eco.odb", "build/scan/netlist/uacr.v"]
+release = true
+
+[[fault]]
+patch = "tests/faults/sky130_gain_read_late.patch"
+build = "make THREADS=4 synth-sky130"
+command = "make -o build/uacr/pnr/5_3_eco.def THREADS=4 match"
+says = "failed: build/match/sky130/workload.log.run"
+needs = ["build/uacr/pnr/5_3_eco.odb", "build/scan/netlist/uacr.v", "build/sky130/uacr.v"]
+release = true
+
+[[fault]]
+patch = "tests/faults/ihp_cell_in_combiner.patch"
+command = "make -o build/uacr/synth/uacr.v -o build/scan/netlist/uacr.v -o build/sky130/uacr.v check-kits"
+says = "outside the technology layers"
+needs = ["build/uacr/synth/uacr.v", "build/scan/netlist/uacr.v", "build/sky130/uacr.v"]
+
+[[fault]]
+patch = "tests/faults/tx_ready_without_reset.patch"
+build = "make -o build/uacr/pnr/5_3_eco.def THREADS=4 netlist-placed && python3 tests/faults/damage.py pin build/scan/netlist/uacr.v --instance u_writer.tx_ready --pin RESET_B --tie 1"
+command = "make -o build/uacr/pnr/5_3_eco.def THREADS=4 xcheck"
+says = "XCHECK FAIL"
+needs = ["build/uacr/pnr/5_3_eco.odb", "build/scan/netlist/uacr.v"]
+release = true
+
+[[fault]]
+patch = "tests/faults/upper_bank_mirrored.patch"
+build = "python3 tests/faults/damage.py orient build/uacr/pnr/5_3_eco.def --component 'u_delay_line.gen_bank[2].u_bank.u_macro' --to FS"
+command = "make -o build/uacr/pnr/5_3_eco.def check-floorplan"
+says = "FAIL  lower bank pair MX, upper bank pair R0"
+needs = ["build/uacr/pnr/5_3_eco.def", "build/uacr/synth/uacr.v"]
+
+[[fault]]
+patch = "tests/faults/eco_without_hold_repair.patch"
+build = "python3 tests/faults/damage.py summary build/uacr/pnr/5_3_eco.log --stage 5_3_eco --set hold -0.043"
+command = "make -o build/uacr/pnr/5_3_eco.def flow-gate"
+says = "fail: worst hold -0.043 ns at the fast corner"
+
+[[fault]]
+patch = "tests/faults/macro_clock_late.patch"
+build = "python3 tests/faults/damage.py summary build/uacr/pnr/5_3_eco.log --stage 5_3_eco --set lead_low -0.412 --set lead_high -0.318"
+command = "make -o build/uacr/pnr/5_3_eco.def clock-report"
+says = "fail: macro clock lead outside 0.3 to 0.5 ns"
+
+[[fault]]
+patch = "tests/faults/dac_strobe_left_to_placer.patch"
+build = "make -o build/uacr/pnr/5_3_eco.def THREADS=4 build/uacr/dac/slow.tsv build/uacr/dac/fast.tsv && python3 tests/faults/damage.py dac-register build/uacr/dac/slow.tsv build/uacr/dac/fast.tsv --port dac_strobe --offset 265 -9"
+command = "make -o build/uacr/pnr/5_3_eco.def THREADS=4 dac-registers"
+says = "dac registers: FAIL, 1 beyond 50.0 um"
+needs = ["build/uacr/pnr/5_3_eco.odb", "build/uacr/pnr/5_3_eco_slow.spef", "build/uacr/pnr/5_3_eco_fast.spef"]
+
+[[fault]]
+patch = "tests/faults/regfile_w1c_wins.patch"
+command = "make regfile-bench"
+says = "REGFILE FAIL"

@@ -1,0 +1,195 @@
+#!/usr/bin/env python3
+"""Plant a fault in a built file of the layout, in place, where the defect behind it would need the layout rebuilt."""
+
+import argparse
+import re
+import sys
+
+STATEMENT = re.compile(r"^[ \t]*([A-Za-z_][A-Za-z0-9_$]*)[ \t]+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)[ \t]*\(", re.M)
+SUMMARY = re.compile(r"^(\S+): setup wns (-?[\d.]+) ns, tns (-?[\d.]+) ns \(slow\); hold worst (-?[\d.]+) ns \(fast\)"
+                     r"(?:; clk at registers (-?[\d.]+) to (-?[\d.]+) ns; macro clock lead (-?[\d.]+) to (-?[\d.]+) ns)?")
+SUMMARY_FIGURES = {"wns": 2, "tns": 3, "hold": 4, "clk_early": 5, "clk_late": 6, "lead_low": 7, "lead_high": 8}
+DAC_COLUMNS = ["port", "register", "pin_x", "pin_y", "register_x", "register_y", "late_ns", "early_ns"]
+
+
+def read(path):
+    with open(path, encoding="utf-8") as handle:
+        return handle.read()
+
+
+def write(path, text):
+    with open(path, "w", encoding="utf-8") as handle:
+        handle.write(text)
+
+
+def unescaped(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+# netlist
+
+def instances(text):
+    found = {}
+    for match in STATEMENT.finditer(text):
+        name = match.group(2)
+        name = name[1:] if name.startswith("\\") else name
+        found[name] = (match.start(), text.index(";", match.end()))
+    return found
+
+
+def chain_member(path, chain, position):
+    with open(path, encoding="utf-8") as handle:
+        if handle.readline().split() != ["chain", "position", "clock", "instance"]:
+            sys.exit(f"{path}: not a chain file")
+        members = [line.rstrip("\n").split("\t") for line in handle]
+    order = [fields[3] for fields in members if int(fields[0]) == chain]
+    if not order:
+        sys.exit(f"{path}: no chain {chain}")
+    return unescaped(order[position])
+
+
+def find_instance(reference, found, chains):
+    """An instance by name, by register name without the mapped suffix, or as chain:C:P of the chain file."""
+    if reference.startswith("chain:"):
+        if not chains:
+            sys.exit(f"{reference} needs --chains")
+        _, chain, position = reference.split(":")
+        reference = chain_member(chains, int(chain), int(position))
+    if reference in found:
+        return reference
+    named = [name for name in found if name.startswith(reference + "$")]
+    if len(named) != 1:
+        sys.exit(f"{len(named)} instances named {reference}")
+    return named[0]
+
+
+def pin_span(text, span, pin, instance):
+    match = re.compile(r"\." + pin + r"\(([^()]*)\)").search(text, span[0], span[1])
+    if not match:
+        sys.exit(f"{instance} has no pin {pin}")
+    return match
+
+
+def netlist_pin(args):
+    text = read(args.netlist)
+    found = instances(text)
+    instance = find_instance(args.instance, found, args.chains)
+    if args.like:
+        other = find_instance(args.like, found, args.chains)
+        net = pin_span(text, found[other], args.pin, other).group(1).strip()
+        # an escaped name ends at white space
+        if net.startswith("\\"):
+            net += " "
+    else:
+        net = {"0": "1'b0", "1": "1'b1"}[args.tie]
+    match = pin_span(text, found[instance], args.pin, instance)
+    old = match.group(1).strip()
+    write(args.netlist, text[:match.start(1)] + net + text[match.end(1):])
+    print(f"{instance}: {args.pin} moved from {old} to {net.strip()}")
+
+
+# flow log
+
+def summary(args):
+    lines = read(args.log).splitlines(keepends=True)
+    for index in reversed(range(len(lines))):
+        match = SUMMARY.match(lines[index])
+        if not match or match.group(1) != args.stage:
+            continue
+        line = lines[index]
+        changes = sorted(((SUMMARY_FIGURES[name], name, value) for name, value in args.set), reverse=True)
+        for group, name, value in changes:
+            if match.group(group) is None:
+                sys.exit(f"{args.log}:{index + 1}: the summary line has no {name}")
+            line = line[:match.start(group)] + f"{float(value):.3f}" + line[match.end(group):]
+        lines[index] = line
+        write(args.log, "".join(lines))
+        print(f"{args.log}:{index + 1}: {line.strip()}")
+        return
+    sys.exit(f"{args.log}: no summary line of stage {args.stage}")
+
+
+# layout
+
+def orient(args):
+    text = read(args.def_file)
+    section = re.search(r"^COMPONENTS \d+ ;.*?^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        sys.exit(f"{args.def_file}: no components")
+    for match in re.finditer(r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( -?\d+ -?\d+ \) (\S+)", section.group(0), re.M):
+        if unescaped(match.group(1)) != args.component:
+            continue
+        start = section.start() + match.start(3)
+        end = section.start() + match.end(3)
+        write(args.def_file, text[:start] + args.to + text[end:])
+        print(f"{args.component} ({match.group(2)}): {match.group(3)} turned to {args.to}")
+        return
+    sys.exit(f"{args.def_file}: no placed component {args.component}")
+
+
+# dac tables
+
+def dac_register(args):
+    for path in args.tables:
+        lines = read(path).splitlines()
+        if lines[0].split("\t") != DAC_COLUMNS:
+            sys.exit(f"{path}: unexpected header")
+        for index, line in enumerate(lines[1:], 1):
+            fields = line.split("\t")
+            if fields[0] != args.port:
+                continue
+            fields[4] = f"{float(fields[2]) + args.offset[0]:.2f}"
+            fields[5] = f"{float(fields[3]) + args.offset[1]:.2f}"
+            lines[index] = "\t".join(fields)
+            write(path, "\n".join(lines) + "\n")
+            print(f"{path}: register {fields[1]} of {args.port} at ({fields[4]}, {fields[5]}), "
+                  f"pin at ({fields[2]}, {fields[3]})")
+            break
+        else:
+            sys.exit(f"{path}: no row of {args.port}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("pin", help="move one pin of an instance of a Verilog netlist to another net")
+    command.add_argument("netlist")
+    command.add_argument("--instance", required=True)
+    command.add_argument("--pin", required=True)
+    command.add_argument("--chains", help="chain file, for instances given as chain:C:P")
+    net = command.add_mutually_exclusive_group(required=True)
+    net.add_argument("--like", help="instance whose net on the same pin is taken")
+    net.add_argument("--tie", choices=["0", "1"])
+    command.set_defaults(run=netlist_pin)
+
+    command = commands.add_parser("summary", help="set figures of a stage's summary line in a flow log")
+    command.add_argument("log")
+    command.add_argument("--stage", required=True)
+    command.add_argument("--set", nargs=2, action="append", required=True, metavar=("FIGURE", "VALUE"))
+    command.set_defaults(run=summary)
+
+    command = commands.add_parser("orient", help="turn a placed component of a DEF")
+    command.add_argument("def_file")
+    command.add_argument("--component", required=True)
+    command.add_argument("--to", required=True, choices=["N", "S", "FN", "FS", "E", "W", "FE", "FW"])
+    command.set_defaults(run=orient)
+
+    command = commands.add_parser("dac-register", help="move the register of a dac port in the dac tables")
+    command.add_argument("tables", nargs="+")
+    command.add_argument("--port", required=True)
+    command.add_argument("--offset", nargs=2, type=float, required=True, metavar=("DX", "DY"),
+                         help="place of the register from its pin, um")
+    command.set_defaults(run=dac_register)
+
+    args = parser.parse_args()
+    if args.command == "summary":
+        for name, _ in args.set:
+            if name not in SUMMARY_FIGURES:
+                parser.error(f"unknown figure {name}; one of {' '.join(SUMMARY_FIGURES)}")
+    args.run(args)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
