@@ -274,9 +274,10 @@ $(DAC_DIR)/%.tsv: $(PNR_DIR)/$(FINAL_STAGE).def flow/dac_report.tcl flow/setting
 clock-report: $(PNR_DIR)/$(FINAL_STAGE).def
 	python3 scripts/clock_report.py $(PNR_DIR)/$(FINAL_STAGE).log --stage $(FINAL_STAGE)
 
-# every level from a clean checkout to GDS and the views, the project's own checks, then the whole sign-off
+# every level from a clean checkout to GDS and the views, the project's own checks, then the whole sign-off with
+# the release bars
 signoff: ci clock-report gds views
-	signoff run signoff/uacr.toml
+	signoff run signoff/uacr.toml --release
 
 # lock, bench, coverage and mutants on the RTL
 function:
@@ -294,3 +295,5 @@ include tools/scan.mk
 
 # unit benches
 include tools/unit.mk
+
+include handoff.mk

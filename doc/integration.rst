@@ -1,59 +1,440 @@
-Integration notes
-=================
+Integration
+===========
 
-This chapter is for the chip that instantiates ``uacr``.
+``uacr`` is delivered to the chip as a hard block: an L-shaped layout on IHP
+SG13G2 with its own power grid up to TopMetal1, 13 SRAM macros of the kit
+inside, and two clocks, ``clk`` and ``ring_clk``.
+``make handoff`` builds the package that the chip works from in
+``build/handoff``.
+It holds the views of the routed layout, the sky130 reference netlist with
+its workload result, the DAC pin order, the scan chain order, the supply feed
+points and a manifest.
+The manifest gives each file's sha256 and size, the commit and state of the
+checkout, and the verdict and figures of the whole sign-off run that the
+files come from.
+The target fails if a file is missing or empty, if the DAC pins of the routed
+DEF differ from the chapter Interface, if the feed points or the reference
+match were made from other files, or if the sign-off report is missing or was
+made on other files than the package's.
 
-Outline and notch
------------------
+Figures below name the file they were read from.
+"Routed layout" means ``build/uacr/pnr/5_3_eco.def`` and its stage log
+``5_3_eco.log``, "views" the files of ``build/uacr/views`` made from it, and
+"sign-off run" the whole sign-off run on that layout, whose report is
+``build/signoff/uacr/report.json``.
 
-The block is an L: a rectangular bounding box whose northeast quarter is left to
-the DAC interface and its clock divider.
-The LEF view describes the L, and the notch carries no cell, wire or via of
-the block on any layer up to TopMetal1.
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - file
+     - made from
+     - leaves out
+   * - ``uacr.gds``
+     - the routed DEF, with every cell and SRAM taken from the kit's GDS
+     - metal fill
+   * - ``uacr.lef``
+     - abstract of the routed layout, cut back to the L, with an OVERLAP
+       outline of the L and Metal1 to TopMetal1 blocked over all of it
+     - everything inside the block except the pins and the supply straps
+   * - ``uacr.v``
+     - the routed netlist
+     - the fill cells (``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``)
+   * - ``uacr_<corner>.lib``
+     - the timing model of the routed layout at one corner, with that
+       corner's SPEF, the kit's cell and SRAM Liberty of that corner,
+       propagated clocks and the func constraints without the port driver
+     - the shift mode, and path exceptions with ``-through`` or ``-to``
+       (the reset pins' bounds), so that those arcs may be too tight
+   * - ``uacr_<corner>.spef``
+     - one nominal extraction with the platform's rules, its capacitance
+       scaled by 1.12 (slow), 1.0 (typical) and 0.88 (fast)
+     - any change of resistance between corners
+   * - ``uacr_func.sdc``, ``uacr_shift.sdc``
+     - the constraints of each mode as applied to the routed layout, read
+       back with the same slack
+     - the Liberty model as a target, because the port delays refer to a
+       register's clock pin inside the block, so they time only the block's
+       netlist and SPEF
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - SRAMs
+     - capacitance
+   * - ``slow_1p08V_125C``
+     - slow, 1.08 V, 125 C
+     - slow, 1.08 V, 125 C
+     - x 1.12
+   * - ``typ_1p20V_25C``
+     - typical, 1.2 V, 25 C
+     - typical, 1.2 V, 25 C
+     - x 1.0
+   * - ``fast_1p32V_m40C``
+     - fast, 1.32 V, -40 C
+     - fast, 1.32 V, -55 C
+     - x 0.88
+
+The kit has no SRAM view at -40 C, so the fast model takes the SRAMs at
+-55 C.
+The SRAMs' own views (LEF, Liberty, GDS and functional model) are the kit's
+and are not in the package.
+The chip reads them from the kit when it runs DRC, LVS or a flat simulation.
+
+The sky130 netlist (``uacr_sky130.v``) is the same RTL with the sky130
+technology layer, synthesized and never placed.
+``dac_match.tsv`` compares ``dac_data`` of the two netlists, set by set, on
+the sustained workload run of the testbench, against the routed IHP netlist
+of the package, and ``dac_match.txt`` holds the count of sets and of sets that
+are not zero.
+On the routed layout all 290 output sets are equal, and 222 of them are not
+zero (``dac_match.txt`` of the package).
+
+Placement
+---------
+
+The outline is the bounding box of the DEF's die area, 2,473.92 x 2,336.04
+um, without its northeast quarter.
+The inner corner of the notch lies at (1,236.96, 1,168.02) um.
+The notch is held by the chip's DAC interface and its clock divider.
+The block has no cell, wire or via in the notch on any layer (measured on
+``build/uacr/views/uacr.gds``), and the LEF has no obstruction there.
+The block's DAC pins end on the notch's two edges, so the interface in the
+notch reaches them over short, straight wires.
+
 TopMetal2 is left to the chip over the whole block.
-The DAC pins lie on the notch's two inner edges, in the order given in the
-chapter Interface, so that the DAC interface placed in the notch reaches them
-over short, straight wires.
+The block has no shape on it.
+
+The chip must keep a halo of 0.5 um around the outline on every layer from
+Metal1 to TopMetal1, except for the wires that meet the block's pins.
+The halo covers the widest spacing that the block's nearest shapes can ask
+for.
+The TopMetal1 straps stop 1.43 um short of the notch's south edge, 0.21 um
+less than the TopMetal1 spacing, and a Metal4 shape lies 0.275 um inside the
+outline, 0.325 um less than the spacing to a metal line over 10 um wide.
+The nearest shapes, measured on ``build/uacr/views/uacr.gds`` with KLayout,
+are listed below with the kit's rules (the platform's technology LEF, and the
+kit's DRC deck for NWell).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - nearest shape of the block, not a pin, from the outline
+     - spacing rule of the kit
+   * - Metal1
+     - 0.335 um
+     - 0.18 um, 0.60 um along a line over 10 um wide
+   * - Metal2 to Metal5
+     - 0.275 um (Metal4)
+     - 0.21 um, 0.60 um along a line over 10 um wide
+   * - Via1 to Via4
+     - 0.325 um
+     - 0.22 um
+   * - TopVia1
+     - over 3 um
+     - 0.42 um
+   * - TopMetal1
+     - 1.43 um (straps at the notch's south edge), 6.66 um elsewhere
+     - 1.64 um
+   * - Activ, GatPoly, NWell
+     - 5.53 um (NWell)
+     - 1.80 um (NWell of another net)
 
 Supplies
 --------
 
-The block has one supply pair, VDD and VSS, at 1.2 V nominal (1.08 V at the
-slow corner).
-Its supply pins are the vertical TopMetal1 straps, and the chip feeds them
-from its TopMetal2 grid.
-The static drop inside the block is held to 3% of the supply on each rail,
-measured from the feed points that the specification gives; the chip's own
-drop comes on top.
+The block has one supply pair, VDD and VSS.
+Its supply pins are vertical TopMetal1 straps, 2.2 um wide at a pitch of
+75.6 um, 32 of each net, alternating over the whole L (supply pins of the
+routed DEF).
+Below them the grid runs on Metal5 and Metal4 straps and the Metal1 rails
+(chapter Floorplan, Power grid).
 
-Clocks and resets
------------------
+The chip feeds the straps from horizontal TopMetal2 straps, VDD at
+y = 50.4 + 201.6k um and VSS at y = 151.2 + 201.6k um, through a via at every
+crossing with a TopMetal1 strap of the same net.
+These crossings are the feed points of ``feed_points.toml``: 288 for VDD and
+272 for VSS.
+The package step makes them again from the routed DEF and fails if they
+differ from the committed file.
+The block's own share of the static IR drop is 3% of the supply on each
+rail, counted from ideal supplies at the feed points.
+The sign-off run measured 0.207% (2.49 mV) on VDD and 0.180% (2.15 mV) on
+VSS (``ir`` check of ``report.json``), with 132.7 mW on the sustained
+workload at the typical corner (``power`` check), which is about 111 mA at
+1.2 V.
+The chip's grid must bring every feed point within the chip's own drop budget
+and carry that current, and its TopMetal2 straps over the block must keep
+their positions, because the block's drop was computed for those points.
 
-``clk`` must be exactly 264 times the DAC sample rate, 126.72 MHz for
-480 kS/s.
-``ring_clk`` is independent of ``clk``.
-The resets are asserted asynchronously and released inside the block, each
-through its own synchronizer, so they need no timing relation to the clocks
-in functional operation.
-After ``rst_n`` rises, ``tx_ready`` and ``frame_ready`` rise at most 600
-cycles later, and the host must load the paths and a frame again.
+Clocks
+------
 
-Register ring
+The Liberty views model each clock from its pin to the block's sinks as a
+clock tree path, whose earliest and latest values are given below with
+``clk`` and ``ring_clk`` driven by an ``sg13g2_buf_4`` (the ``clk`` and
+``ring_clk`` tables of each ``uacr_<corner>.lib``, at the transition that
+the static timing analyzer computes for that driver).
+The mean arrival at the registers is that of the sign-off run (``clocks``
+check of ``report.json``), from which the port budgets count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, earliest to latest
+     - ``clk`` spread
+     - ``clk``, mean at the registers
+     - ``ring_clk``, earliest to latest
+     - ``ring_clk``, mean at the registers
+   * - slow
+     - 1.167 to 1.720 ns
+     - 0.553 ns
+     - 1.715 ns
+     - 0.552 to 0.572 ns
+     - 0.603 ns
+   * - typical
+     - 0.752 to 1.095 ns
+     - 0.343 ns
+     - 1.116 ns
+     - 0.348 to 0.366 ns
+     - 0.390 ns
+   * - fast
+     - 0.507 to 0.740 ns
+     - 0.233 ns
+     - 0.773 ns
+     - 0.235 to 0.246 ns
+     - 0.271 ns
+
+The earliest ``clk`` sinks are the SRAM clock pins, which lead the registers
+around them on purpose, by 0.404 to 0.472 ns (``make clock-report`` on the
+routed layout).
+The registers alone see ``clk`` at 1.626 to 1.846 ns at the slow corner, a
+skew of 0.220 ns (the same report, from the routed layout's stage log, late
+arrival with the constraints' 5% derate and the port driver).
+
+The chip's clock tree must deliver ``clk`` to the block's pin earlier than to
+its own registers by the block's mean register arrival of the table, so
+that its registers at the transmit, frame and DAC ports see the same edge as
+the block's registers.
+The DAC interface's divided clock must be balanced in the same way, because
+its registers take ``dac_data`` from the block's registers.
+``ring_clk`` is balanced likewise against the ring's neighbouring nodes.
+
+The port budgets count from the mean clock arrival at the block's registers,
+so the clock insertion delay does not eat into them.
+Every input is taken as driven by an ``sg13g2_buf_4`` and every output as
+loading 10 fF, both in every mode.
+The chip must meet these assumptions or time the ports again with its own
+driver and load on the Liberty views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input delay, min to max
+     - output delay, min to max
+   * - ``tx_*``
+     - func, shift
+     - 0 to 3.9 ns
+     - 0 to 3.9 ns
+   * - ``frame_*``
+     - func, shift
+     - 0 to 3.5 ns
+     - 0 to 3.5 ns
+   * - ``dac_*``
+     - func, shift
+     -
+     - 0 to 2.8 ns
+   * - ``ring_in``, ``ring_out``
+     - func, shift
+     - 0 to 20 ns
+     - 0 to 20 ns
+   * - ``scan_*``
+     - func
+     - 0 to 3.9 ns
+     - 0 to 3.9 ns
+   * - ``scan_*``
+     - shift
+     - 0 to 10 ns
+     - 0 to 10 ns
+   * - ``rst_n``, ``ring_rst_n``
+     - shift
+     - 0 to 10 ns
+     -
+
+In the func mode ``rst_n`` and ``ring_rst_n`` enter only their reset
+synchronizers, with a bound of one ``clk`` period and no removal check
+(chapter Clocks, resets and timing).
+
+DAC interface
 -------------
 
-The block is one node of the ring, with the node address ``RING_NODE``
-(default 1).
-The host waits for the response to each request before it sends the next
-one to the block, leaves idle bytes between packets, and sends at least six
-idle bytes after a ring reset.
+The pin order is that of the chapter Interface, section DAC output.
+``dac_pins.tsv`` lists every DAC pin with its edge, layer, offset from the
+inner corner and position, as read from the routed DEF.
+The package step checks the DEF against the chapter's table and fails on any
+difference, so the two cannot drift apart.
+
+``dac_strobe`` and ``dac_data`` leave registers on ``clk`` at the same edge,
+edge 7 of the period, and change together.
+``dac_strobe`` is high for that cycle only, and ``dac_data`` then holds the
+output set for 264 cycles, up to edge 7 of the next period.
+A receiver on ``clk`` takes the set at edge 8, the edge that sees the strobe
+high.
+A receiver on the divided clock can take it at any edge from edge 8 to edge
+7 of the next period, and must be placed in that window by the divider's
+phase.
+
+The clock-to-output times below run from the ``clk`` pin and come from the
+Liberty views, read with the static timing analyzer with ``clk`` driven by an
+``sg13g2_buf_4`` and 10 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``dac_data`` and ``dac_strobe``
+   * - slow
+     - 2.130 to 2.515 ns
+   * - typical
+     - 1.331 to 1.546 ns
+   * - fast
+     - 0.883 to 1.004 ns
+
+These figures include the block's clock insertion delay.
+
+Resets and the ring
+-------------------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain, so in functional operation they
+need no timing relation to the clocks.
+A reset of one domain alone leaves the other working.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - reset
+     - what it does
+     - first access after it
+   * - ``rst_n``
+     - Every core register takes its reset value, and ``tx_ready``,
+       ``frame_ready``, ``dac_strobe`` and ``dac_data`` are low.
+       After the release a fill pass clears the memories and sets every
+       path to its reset state, which ends at most 600 cycles after
+       ``rst_n`` rises.
+       Paths, frames, status and configuration are lost and must be loaded
+       again.
+       The ring keeps forwarding, and answers requests for the block with
+       status 0x01 until the fill has ended.
+     - A transmit sample or frame word in period 0, the first cycle with
+       ``tx_ready`` and ``frame_ready`` high after the fill.
+       A ring request is carried out once the fill has ended.
+       The first strobe carries output set 0, at phase 7 of period 1.
+   * - ``ring_rst_n``
+     - ``ring_out`` is zero, and no packet is forwarded or answered.
+       A packet that is leaving ``ring_out`` is cut, and its remaining
+       bytes leave as zero bytes.
+       A pending request for the block is lost, but a write that the core
+       had already taken is completed.
+       The core keeps running, and the output sets are not disturbed.
+     - After the release the node decodes nothing and sends idle bytes
+       until it has seen five consecutive idle bytes on ``ring_in``.
+       The first request that it serves has its header in the sixth byte
+       that it samples, counted from the third ``ring_clk`` rising edge
+       after ``ring_rst_n`` rises (the first, in ``test_mode``).
+
+The ring's host must keep three conditions.
+It leaves idle bytes between packets, since a response is inserted only in
+their place.
+It waits for the response to each request before it sends the next request
+for the block, because a request that arrives while one is pending is
+dropped without a response.
+After a response time-out it sends at least five idle bytes before its next
+packet, because the time-out may come from a ring reset of the block alone,
+after which the node decodes nothing until it has seen five consecutive
+idle bytes.
+A packet that arrives before that is lost.
 
 Test
 ----
 
 In the shift mode ``test_mode`` and ``scan_en`` are high and both clocks run
-at 25 MHz.
-Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``; their order is
-written by the layout flow into ``scan_chains.tsv`` beside the placed
-database.
+at 25 MHz (40 ns).
 ``test_mode`` bypasses both reset synchronizers and the units' reset stages,
 so the reset pins act directly.
+``scan_out`` is low while ``scan_en`` is low.
+In functional operation ``test_mode`` and ``scan_en`` must be held low.
+
+There are nine chains, from ``scan_in[n]`` to ``scan_out[n]``.
+``scan_chains.tsv`` gives every flop of each chain by its position, where
+position 0 takes ``scan_in`` and the last position drives ``scan_out``
+(the routed layout's ``build/uacr/pnr/scan_chains.tsv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0, 2, 5
+     - ``clk``
+     - 1,493
+   * - 1, 3, 4, 6, 7
+     - ``clk``
+     - 1,494
+   * - 8
+     - ``ring_clk``
+     - 182
+
+The SRAMs' BIST pins are tied off in the memory wrappers.
+The 13 memories therefore have no test access of their own.
+They are reached only by functional reads and writes, through the register
+ring, the transmit and frame ports and the datapath, and their content is
+seen only in ``dac_data``.
+The scan chains hold the wrappers' registers around each SRAM but not the
+SRAMs.
+
+What the sign-off did not check
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - note
+   * - density rules
+     - The GDS holds no fill, so the density rules can only be checked after
+       the chip's fill, which must cover the block's area too.
+   * - the kit's SRAM macros
+     - black boxes in DRC and LVS, their insides are the kit's
+   * - the kit's extra DRC rules
+     - not run by the sign-off, as at a release, for a design of over 10,000
+       cells
+   * - glitch power
+     - the power figures come from an activity without cell delays
+   * - dynamic IR drop
+     - the IR check is static, with ideal supplies at the feed points
+   * - the shift mode's function
+     - the equivalence checks hold ``scan_en`` at 0, so the shift mode rests
+       on the scan shift simulation, and its clock-domain crossings were not
+       searched
+   * - proof of the RTL
+     - 1,697 of 39,802 compare points of the routed netlist against the RTL, in
+       the lanes' gain interpolation, rest on 20,000 random cycles instead
+       of a proof
+   * - surviving mutants
+     - 2 of 30 mutants survive the sign-off run (``mutants`` check of
+       ``report.json``), the gain memory wrapper's read register without
+       reset and one bit of the gains' saturation compare, neither of which
+       changes the ports in a run that the bench can afford
