@@ -149,11 +149,73 @@ Gate level
        ``scan_en`` held at 0 (46 s) were proved equal to the RTL; a flop with
        its scan enable stuck at 1 was found not equivalent
 
+Ring resynchronization
+----------------------
+
+The bench run ``commit_reset`` starts with 82 ring resets of the block alone
+while the upstream node keeps sending, and compares every byte on
+``ring_out`` (3,948 bytes) with the model's ring node.
+The foreign packets carry this node's and the next node's request headers
+(0x81, 0xA1, 0x82, 0xA2) in their address and data bytes.
+36 trials cut a foreign packet after each of its six bytes, crossed with the
+node's first sampled byte falling on each of six packet positions, and 36
+more cut the block's own response the same way.
+Six requests for the block, sent in the first ``ring_clk`` cycle after the
+release, in the node's first sampled byte or after four idle bytes, must be
+lost without a response and not carried out; 39 requests sent right after
+the fifth idle byte must be served.
+The registers are read back and compared with the model after each group.
+The run then applies a core reset and goes on with the commit trials.
+
+On the ring node before the change (forwarding and decoding from the first
+byte after the reset) the run fails at once:
+
+.. code-block:: text
+
+   ERROR 8786.730 ns: ring_out 82 before the node has taken five idle bytes after its ring reset
+   ERROR 8786.730 ns: stream 1, cycle 19 (release after cycle 13): ring_out 82, expected 00
+   ERROR 8886.730 ns: ring_out 81 before the node has taken five idle bytes after its ring reset
+   errors: 201
+   BENCH FAIL
+
+With its error limit raised, the same run on the old node showed a lost
+write carried out, a response to foreign traffic (``unexpected packet
+0000000000e1 on ring_out``) and a register changed by foreign traffic.
+Copies of the new node that decode while unsynchronized, synchronize after
+four or six idle bytes, or forward while unsynchronized each failed it too.
+The old node passes the other eleven runs.
+
+Register file unit bench
+------------------------
+
+``make regfile-bench`` (in ``make ci``) runs ``tests/regfile_tb.sv`` on the
+register file alone and drives the mailbox ports in step with ``clk``.
+It measures the cycle in which a write takes effect on ``SCALE`` and
+``CHANNEL_MAP_LO``, and then sweeps a hardware event from four cycles before
+to four after each clearing write for ``STATUS[0]``, ``DELAY_LIMIT[19]``,
+``RATE_LIMIT[19]`` and ``UNDERRUN_COUNT``: an event before the write must be
+cleared, one in the write's cycle or later must stay (the counter reads 1).
+Each register must meet the same-cycle case at least once.
+``UNDERRUN_COUNT`` reads 65,534, then 65,535, and stays at 65,535 after
+65,536 and 66,536 events; a write clears it.
+
+.. code-block:: text
+
+   checked: 124 register reads
+   REGFILE PASS
+
+A copy of the register file in which the clear wins failed four reads
+(``STATUS[0], event at write 0 reads 0x00000004, expected 0x00000005`` and
+likewise for the others), and one without saturation failed two
+(``UNDERRUN_COUNT after 65,536 events reads 0x00000000``).
+The bench assumes that every address takes its write in the same cycle as
+``SCALE`` and drives requests in step with ``clk``, so the request's
+asynchronous arrival is not exercised there (the top-level runs do that).
+
 Not checked
 -----------
 
-UNDERRUN_COUNT saturation (65,535 periods), a W1C clear in the same cycle as
-a hardware set (the ring cannot time it), and the skew of the unreset mailbox
-payload, which RTL simulation clears all at once.
+The skew of the unreset mailbox payload under a reset, which RTL simulation
+clears all at once.
 The shift simulation has no timing, which is left to the shift mode's static
 timing.
