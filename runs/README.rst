@@ -83,4 +83,44 @@ fix.
      - reserve only
      - 0
      - 1.65
-     - ``signoff.rst``
+     - ``signoff.rst`` (earlier version, in the history)
+   * - DAC registers placed at their pins, ECO setup margin 0.02
+     - de6dd1d
+     - ECO on the routed layout
+     - +0.022 (flow)
+     - 0
+     - +0.091 (fast)
+     - 515 tracks on 415 edges, reserve only
+     - 0
+     - 1.64
+     - ``dac.rst``
+   * - the same netlist without the DAC register step, margin 0.10
+     - de6dd1d
+     - ECO on the routed layout
+     - +0.106 (flow)
+     - 0
+     - +0.092 (fast)
+     - 259 tracks on 205 edges, reserve only
+     - 0
+     - 1.64
+     - ``dac.rst``
+   * - DAC registers at their pins, margin 0.10, 8 threads
+     - de6dd1d
+     - sign-off, PASS (30 checks, faults applicable)
+     - +0.120 (flow), +0.177 (sign-off)
+     - 0
+     - +0.091 (flow), +0.088 (sign-off)
+     - 515 tracks on 415 edges, reserve only
+     - 0
+     - 1.64
+     - ``dac.rst``, ``signoff.rst``
+   * - the kit's extra DRC rules on that layout
+     - de6dd1d
+     - DRC, PASS
+     -
+     -
+     -
+     -
+     - 0 (862 rules)
+     -
+     - ``extra_drc.rst``

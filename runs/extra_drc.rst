@@ -1,0 +1,29 @@
+The kit's extra DRC rules
+=========================
+
+The sign-off runs the kit's main DRC deck and, in a design of over 10,000
+cells, leaves out the extra rules, as a release does.
+They were run once on their own, with ``signoff/uacr_extra_drc.toml``
+(``decks.extra_rules = true``), on a copy of the GDS, DEF and netlist of the
+layout of commit c8bfebc, which is the layout of the whole sign-off run
+(same GDS sha256, 79d6cd26...):
+
+.. code-block:: text
+
+   signoff run signoff/uacr_extra_drc.toml --only drc -D layout=build/layout-c8bfebc \
+     --out build/signoff/extra-drc-c8bfebc
+
+   PASS  drc          3 of 3 items passed, 2121 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist,
+                 RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The deck ran 862 rules, against 590 in the sign-off's main run, and left no
+marker in any of its parts (front end, back end, wells and the six parts of
+the extra rules), so no rule needed a fix and the layout is unchanged.
+It took 35 minutes.
+A first run on the layout of commit b278ba4 was stopped once this one had
+started; its finished parts had no marker either.
+
+Not checked: the density rules, which need the chip's fill, and the inside of
+the kit's SRAM macros.
