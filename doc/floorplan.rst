@@ -95,6 +95,14 @@ the two arms, whose results meet at the inner corner beside the DAC pins.
   northwest arm's strip and reaches down into the southwest quarter, beside
   the bank cluster, for the rest of its area.
   The pair sums therefore cross the corner between two neighbouring regions.
+* DAC registers: the 129 registers that drive ``dac_data`` and
+  ``dac_strobe`` are placed before global placement in the rows of their
+  combiner region within 36 um of their notch edge, each at the free place
+  nearest its pin, with 4.32 um left beside it for the port buffer.
+  They end a median 23 um and at most 37 um from their pins
+  (``runs/dac.rst``), so that the
+  clock-to-output seen by the DAC interface does not depend on the block's
+  internal routes.
 * Memory wrappers: the input and capture registers of every wrapper are
   placed, before global placement, in the six rows in front of their
   macro's pin edge, each at the pin that it drives or reads.

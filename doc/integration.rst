@@ -420,7 +420,8 @@ What the sign-off did not check
      - black boxes in DRC and LVS, their insides are the kit's
    * - the kit's extra DRC rules
      - not run by the sign-off, as at a release, for a design of over 10,000
-       cells
+       cells; run once apart on the same GDS, with no marker in 862 rules
+       (``runs/extra_drc.rst``)
    * - glitch power
      - the power figures come from an activity without cell delays
    * - dynamic IR drop
