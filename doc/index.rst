@@ -18,3 +18,4 @@ that gives bit-identical output.
    floorplan
    design_review
    integration
+   release

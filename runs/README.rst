@@ -124,3 +124,14 @@ fix.
      - 0 (862 rules)
      -
      - ``extra_drc.rst``
+   * - release 1.0: ``make signoff`` in a fresh clone, 8 threads
+     - de6dd1d
+     - sign-off with the release bars, PASS (31 checks, faults 9 of 9,
+       record 17 of 17)
+     - +0.120 (flow), +0.177 (sign-off)
+     - 0
+     - +0.091 (flow), +0.088 (sign-off)
+     - 515 tracks on 415 edges, reserve only
+     - 0, and 0 with the extra rules
+     - 1.64
+     - ``signoff.rst``, ``extra_drc.rst``

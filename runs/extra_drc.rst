@@ -27,3 +27,8 @@ started; its finished parts had no marker either.
 
 Not checked: the density rules, which need the chip's fill, and the inside of
 the kit's SRAM macros.
+
+The release GDS of commit 627ce55 (sha256 154d887a..., every sign-off figure
+equal to the layout above) was checked again the same way, with
+``-D layout=build/uacr`` in the release clone: PASS, 3 of 3 items, in 2,008 s
+(``signoff.rst``, section Release run from a fresh clone).

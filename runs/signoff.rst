@@ -112,3 +112,62 @@ The shift mode's crossings were not searched, and the equivalence checks hold
 simulation.
 The two surviving mutants are the gain memory wrapper's read register
 without reset and one bit of the gains' saturation compare.
+
+Release run from a fresh clone
+------------------------------
+
+``make signoff`` ran in a fresh clone of commit 627ce55 with an empty
+``build/``, at the pinned count of 8 threads.
+It rebuilt everything from the committed files (``make ci``, the clock
+report, the GDS and the views) and then ran ``signoff run signoff/uacr.toml
+--release``.
+The whole target took 1,634 s (27 minutes), of which the sign-off run was
+about 13 minutes.
+Its end:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 748 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 26 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS uacr: 31 passed; not applicable: frozen, rebuilt, levels
+
+Every other check passed as in the run above.
+The faults check planted all nine faults of the project's own checks, the
+three release-only ones (ECO without hold repair, the upper delay-line bank
+pair mirrored, the sky130 gain read a cycle late) among them, and each
+turned its check from passing to failing.
+The record check compared 15 figures with ``runs/signoff.csv``, and each was
+equal to the recorded value at the digits recorded (setup +0.17655 ns, hold
++0.088225 ns, wire length 6.2864 m, cell area 1.6443 mm2), so the pinned
+thread count rebuilt the layout of the run above.
+The ``ci`` part of the same target gave, on this layout: the routed netlist
+proved equal to the RTL (``make equiv-placed``, EQUIVALENT, exit 0, with
+``scan_en`` at 0), the reference match with 290 of 290 output sets equal
+(222 not zero), the DAC registers a median 23.4 um and at most 36.7 um from
+their pins, every scan chain flushed, and the flow gate at +0.120 ns setup
+and +0.091 ns hold.
+
+``make handoff`` ran next in the same clone and exited 0: 17 files and
+``MANIFEST.tsv`` in ``build/handoff`` (618 MB), the manifest naming commit
+627ce55 (clean) and this run's verdict, and the GDS of the package being
+the file that the sign-off read (sha256 154d887a...).
+The release Liberty views, read again with the static timing analyzer with
+``clk`` driven by an ``sg13g2_buf_4`` and 10 fF on each DAC output, give
+``dac_data`` and ``dac_strobe`` 2.171 to 2.556 ns (slow), 1.357 to 1.571 ns
+(typical) and 0.900 to 1.021 ns (fast) from the clock source; less the port
+driver's 0.041, 0.026 and 0.017 ns, these are the chapter Integration's
+figures from the ``clk`` pin.
+
+The GDS's sha256 differs from that of the layout on which the extra DRC
+rules ran (``extra_drc.rst``), although every recorded figure is equal, so
+the extra rules were run again on this GDS.
+That run, ``signoff run signoff/uacr_extra_drc.toml --only drc
+-D layout=build/uacr --out build/signoff/extra-drc-release`` in the release
+clone, gave ``PASS  drc  3 of 3 items passed, 2008 s`` with the extra rules
+on: the release GDS has no marker of the kit's main or extra rules (density
+not checked, SRAM insides not checked).

@@ -1,0 +1,198 @@
+Release 1.0
+===========
+
+Release 1.0 of ``uacr`` is the block signed off on IHP SG13G2 at
+126.72 MHz, with the sky130 reference netlist that gives the same output set
+by set.
+It is what chip integration receives: the views, the reference netlist and
+its workload result, the DAC pin order, the scan chain order, the supply
+feed points and a manifest, built by ``make handoff`` (chapter
+Integration).
+
+What it holds
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - source
+   * - RTL
+     - commit de6dd1d, the last change of ``rtl/`` (the ring node's
+       resynchronization after its own reset).
+       The RTL was frozen at commit 0b74ac0 and changed once since, for a
+       review case, keeping the outline.
+   * - layout
+     - the flow of ``flow/``, ``constraints/`` and ``tools/`` as of commit
+       627ce55, built from a clean checkout at the pinned count of
+       8 threads (``THREADS`` in the Makefile).
+       The flow's last change that moves the layout is commit b7b12b6 (the
+       DAC registers at their pins).
+       The outline is 2,473.92 x 2,336.04 um less its northeast quarter,
+       ``die_area_um2`` 5,779,176.
+   * - sign-off run
+     - ``make signoff`` in a fresh clone of commit 627ce55, which
+       rebuilt everything and ran ``signoff run signoff/uacr.toml
+       --release``: SIGNOFF PASS, 31 checks passed, the faults check with all nine planted faults caught and the record check within its bounds, in 27 minutes (``runs/signoff.rst``, section Release run
+       from a fresh clone).
+   * - hand-off package
+     - ``make handoff`` in the same clone, after the sign-off run:
+       17 files and ``MANIFEST.tsv``, 618 MB, the manifest naming commit 627ce55 (clean checkout) and the sign-off verdict PASS.
+
+Hand-off package
+----------------
+
+``make handoff`` writes ``build/handoff``.
+The package is built, not kept in the repository; the manifest ties it to
+the commit and the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``uacr.gds``
+     - the layout without fill, the very file that the sign-off run read
+   * - ``uacr.lef``
+     - the L-shaped abstract: pins, supply straps, and Metal1 to TopMetal1
+       blocked over the L
+   * - ``uacr.v``
+     - the routed netlist without fill cells, the one that the reference
+       match ran
+   * - ``uacr_slow_1p08V_125C.lib``, ``uacr_typ_1p20V_25C.lib``,
+       ``uacr_fast_1p32V_m40C.lib``
+     - timing models, each written in a session with only its own corner
+       loaded
+   * - ``uacr_<corner>.spef``
+     - parasitics of the routed layout at each corner
+   * - ``uacr_func.sdc``, ``uacr_shift.sdc``
+     - the constraints of each mode, as applied to the routed layout
+   * - ``uacr_sky130.v``
+     - the sky130 reference netlist of the same RTL
+   * - ``dac_match.tsv``, ``dac_match.txt``
+     - ``dac_data`` of the two netlists set by set on the sustained
+       workload, and the count of sets and of non-zero sets
+   * - ``dac_pins.tsv``
+     - the notch pin order (pin, edge, layer, offset from the inner corner,
+       x, y), written from the routed DEF and checked against the chapter
+       Interface
+   * - ``scan_chains.tsv``
+     - every flop of the nine scan chains by position
+   * - ``feed_points.toml``
+     - the 288 VDD and 272 VSS feed points on the TopMetal1 straps
+   * - ``MANIFEST.tsv``
+     - each file's sha256 and size, the commit, and the verdict and figures
+       of the sign-off run that the files come from
+
+Targets and results
+-------------------
+
+Figures come from the release run unless the last column names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - target
+     - specification
+     - release 1.0
+     - run
+   * - output rate
+     - 264 cycles per output set
+     - 264
+     - bench ``workload``
+   * - latency, transmit handshake to strobe
+     - at most 552 cycles
+     - 524 worst, 261 best
+     - bench ``latency``
+   * - sky130 and IHP netlists bit-identical
+     - every output set of the sustained workload
+     - 290 of 290 sets equal (222 not zero)
+     - ``make match`` in the release run
+   * - core clock, slow corner, 5% OCV, 240 ps
+     - 126.72 MHz (7.891 ns)
+     - setup slack +0.177 ns
+     - release run
+   * - hold at every corner, 50 ps
+     - not negative
+     - +0.088 ns (fast corner)
+     - release run
+   * - ring 20 MHz, scan shift 25 MHz
+     - as stated
+     - met; shift setup +6.417 ns
+     - release run
+   * - port budgets (tx 3.9 ns, frame 3.5 ns, dac 2.8 ns, ring 20 ns)
+     - from the mean clock arrival
+     - met
+     - release run
+   * - DAC output registers at their pins
+     - at the inner corner, beside the notch pins
+     - median 23.4 um, at most 36.7 um
+     - ``make dac-registers`` (``runs/dac.rst``)
+   * - outline
+     - ``die_area_um2`` 5,779,170 to 5,779,180
+     - 5,779,176
+     - release run
+   * - signals Metal1 to Metal5, grid on Metal5 and TopMetal1
+     - TopMetal2 left to the chip
+     - as stated
+     - release run
+   * - static IR drop per rail
+     - 3% from the chip's feed points
+     - 0.207% (2.49 mV) on VDD, 0.180% on VSS
+     - release run
+   * - DRC and LVS, no waiver
+     - clean
+     - clean with the main deck; the kit's extra rules clean when run
+       apart; density rules not run
+     - release run, ``runs/extra_drc.rst``
+   * - cells
+     - at most 190,000 synthesized
+     - 91,031
+     - release run
+
+What stays open
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - reason
+   * - density rules
+     - The GDS holds no fill; the density rules can only run after the
+       chip's fill.
+   * - global-route reserve at the inner corner
+     - 515 tracks over the router's reserve on 415 edges, none over the
+       physical capacity, mostly where the DAC registers meet the notch
+       (``runs/dac.rst``); detailed routing is clean.
+   * - proof of the RTL
+     - 1,697 of 39,802 compare points, in the lanes' gain interpolation,
+       rest on 20,000 random cycles instead of a proof.
+   * - surviving mutants
+     - 2 of 30: the gain memory wrapper's read register without reset, and
+       one bit of the gains' saturation compare; neither changes the ports
+       in a run that the bench can afford.
+   * - mailbox payload under a reset
+     - the skew of its unreset bits is not simulated; RTL simulation clears
+       them all at once.
+   * - ring conditions on the host
+     - idle bytes between packets; one request at a time; at least five
+       idle bytes after a response time-out.
+       Packets that arrive while the node resynchronizes are lost, and a
+       packet leaving ``ring_out`` when the ring reset is asserted is cut
+       (chapter Interface, section Resets).
+   * - bench margins
+     - The register-file bench times every address with one write cycle
+       and requests synchronous to ``clk``; the bench's ring host sends
+       exactly seven idle bytes after a ring reset, with no margin over the
+       five that the node needs plus its two synchronizer cycles.
+   * - clock report
+     - ``make clock-report`` bounds only the SRAM clocks' lead on the
+       registers; the skew is judged by the sign-off's clocks check.
+   * - setup slack
+     - +0.177 ns, below the +0.367 ns of the layout before the closure work,
+       from the changed netlist's placement (``runs/dac.rst``).
