@@ -64,3 +64,49 @@ proc register_arrivals {clock} {
   }
   return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
+
+# whether a net of the clock tree lies behind a clock gate
+proc gated {net} {
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        if {[$driver findITerm GATE] ne "NULL"} {
+          return 1
+        }
+        if {[$driver findITerm A] ne "NULL"} {
+          set next [[$driver findITerm A] getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return 1
+}
+
+# ungated nets of the tree that drive further tree buffers, each with its driver
+proc tree_taps {} {
+  set taps {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match clknet* [$net getName]] || [gated $net]} {
+      continue
+    }
+    set driver NULL
+    set inner 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getInst] findITerm X] ne "NULL"} {
+        set inner 1
+      }
+    }
+    if {$driver ne "NULL" && $inner} {
+      lappend taps [list $net $driver]
+    }
+  }
+  return $taps
+}

@@ -7,7 +7,17 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # The regions have placed the units. Tree buffers and repair cells belong to
 # no group, and the legalizer would push every one out of the regions, far
-# from its loads, so the regions end here.
+# from its loads, so the regions end here. Their boxes are kept for reports.
+set region_file [open $results_dir/regions.tsv w]
+puts $region_file "region\tx1\ty1\tx2\ty2"
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    puts $region_file [join [list [$region getName] {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      expr {double($value) / $dbu}
+    }]] "\t"]
+  }
+}
+close $region_file
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {
     odb::dbGroup_destroy $group
@@ -80,46 +90,11 @@ estimate_parasitics -placement
 # ungated net of the tree that drives further tree buffers. The nets near the
 # pin whose arrival, with the wire to the buffer, comes closest to the lead
 # are tried in turn, and the one that gives the lead best is kept.
-proc gated {net} {
-  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return 0
-    }
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        if {[$driver findITerm GATE] ne "NULL"} {
-          return 1
-        }
-        if {[$driver findITerm A] ne "NULL"} {
-          set next [[$driver findITerm A] getNet]
-        }
-      }
-    }
-    set net $next
-  }
-  return 1
-}
-
 set candidates {}
-foreach net [$block getNets] {
-  if {![string match clknet* [$net getName]] || [gated $net]} {
-    continue
-  }
-  set driver NULL
-  set inner 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[[$iterm getInst] findITerm X] ne "NULL"} {
-      set inner 1
-    }
-  }
-  if {$driver ne "NULL" && $inner} {
-    set points [lmap iterm [$net getITerms] {lrange [$iterm getAvgXY] 1 2}]
-    lappend candidates [list $net [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] $points]
-  }
+foreach tap [tree_taps] {
+  lassign $tap net driver
+  set points [lmap iterm [$net getITerms] {lrange [$iterm getAvgXY] 1 2}]
+  lappend candidates [list $net [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] $points]
 }
 
 proc macro_lead {macro clocks} {

@@ -84,6 +84,33 @@ if {$place_repair_timing} {
 }
 join_regions
 detailed_placement
+
+# The legalizer can push a spare group away from its point where the rows
+# are full, so a register that it left out of reach gets a group of its own.
+source [file join [file dirname [info script]] spare_group.tcl]
+for {set round 0} {$round < 4} {incr round} {
+  lassign [spare_misses $spare_plan_reach] groups misses
+  if {[llength $misses] == 0} {
+    break
+  }
+  lassign [lindex $misses 0] name region x y
+  puts [format "spares: %d registers beyond %.0f um, such as %s, a group added there" [llength $misses] $spare_plan_reach $name]
+  set index $groups
+  while {[llength $misses] > 0} {
+    lassign [lindex $misses 0] name region x y
+    create_spare_group $index $region [list $x $y]
+    incr index
+    set remaining {}
+    foreach miss $misses {
+      if {hypot([lindex $miss 2] - $x, [lindex $miss 3] - $y) > $spare_plan_reach} {
+        lappend remaining $miss
+      }
+    }
+    set misses $remaining
+  }
+  join_regions
+  detailed_placement
+}
 check_placement
 write_db $results_dir/3_3_detailed.odb
 write_def $results_dir/3_3_detailed.def

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report_stage.tcl]
 set flow_dir [file dirname [info script]]
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # The earlier stages time the func mode alone. Here both modes are loaded,
 # each at the slow and the fast corner, so that repair sees the scan shift and
@@ -66,10 +67,51 @@ read_parasitics 5_2_route
 report_modes 5_2_route
 report_ends $reports_dir/5_3_eco_before.rpt
 
+# A macro whose clock lead has left its window on the routed wires gets the
+# clock buffer that brings the lead nearest to its aim. The wires stay as
+# routed, so the extracted lead of each cell is exact but for the pin
+# capacitance. Moving the buffer to another net of the tree was tried first,
+# and the estimate of the new wire missed by up to 0.25 ns. The delay cell
+# takes about 0.13 ns off a lead that the buffer sizes cannot reach, with a
+# slew of 0.10 ns at the macro's clock pin at the slow corner.
+set buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1}
+foreach wrapper [macro_wrappers] {
+  lassign $wrapper macro clocks mean
+  set clock_pin "[$macro getName]/[[[lindex $clocks 0] getMTerm] getName]"
+  set lead [expr {$mean - [clock_arrival $clock_pin]}]
+  if {abs($lead - $macro_clock_lead) <= $macro_clock_tolerance} {
+    continue
+  }
+  foreach iterm [[[lindex $clocks 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  set best [list [[$buffer getMaster] getName] $lead]
+  foreach size $buffer_sizes {
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    set trial [expr {[lindex [macro_wrappers [string range [$macro getName] 0 end-[string length u_macro]]] 0 2] - [clock_arrival $clock_pin]}]
+    if {abs($trial - $macro_clock_lead) < abs([lindex $best 1] - $macro_clock_lead)} {
+      set best [list $size $trial]
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  puts [format "eco: macro clock %s lead %.3f ns, %s for %.3f ns" [$macro getName] $lead {*}$best]
+}
+
 # setup, then hold and removal
 set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+# Decap cells leave with the fill and come back where the repair left their
+# sites free. The router has kept its wires clear of them there, which it has
+# not done elsewhere.
+set decaps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $decap_cells} {
+    lappend decaps [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
 }
 remove_fillers
 global_route -start_incremental
@@ -118,7 +160,36 @@ dict for {name net} $touched {
 puts "eco: $changed cells new, moved or resized, [dict size $touched] nets touched, $unwired of them unwired here"
 global_route -end_incremental
 
-# fill, then the route of the touched nets
+# decap cells back on the sites that no new or moved cell took, then fill, then the route of the touched nets
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {![unchanged $inst] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set restored 0
+foreach decap $decaps {
+  lassign $decap name master_name x y orient
+  set master [[ord::get_db] findMaster $master_name]
+  set free 1
+  if {[dict exists $taken $y]} {
+    foreach span [dict get $taken $y] {
+      if {[lindex $span 0] < $x + [$master getWidth] && $x < [lindex $span 1]} {
+        set free 0
+        break
+      }
+    }
+  }
+  if {$free} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+puts "eco: $restored of [llength $decaps] decap cells restored"
 filler_placement $fill_cells
 global_connect
 detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
@@ -126,10 +197,16 @@ detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt -bottom_routing_layer [l
 check_antennas
 check_placement
 
-# the router's antenna cure refills its gaps, which must hold no decap cell
-set decaps [lsearch -all -inline [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_decap_*]
-if {[llength $decaps] > 0} {
-  error "eco: [llength $decaps] decap cells in the layout"
+# The router's antenna cure refills its gaps, which must hold no decap cell
+# of its own.
+set strays {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]] && ![string match $decap_prefix* [$inst getName]]} {
+    lappend strays [$inst getName]
+  }
+}
+if {[llength $strays] > 0} {
+  error "eco: [llength $strays] decap cells added by the router, such as [lindex $strays 0]"
 }
 
 write_db $results_dir/5_3_eco.odb

@@ -19,5 +19,8 @@ write_def $results_dir/3_1_global.def
 
 # scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# spare cells for metal-only changes
+source [file join [file dirname [info script]] spare_cells.tcl]
 write_db $results_dir/3_2_stitched.odb
 write_def $results_dir/3_2_stitched.def

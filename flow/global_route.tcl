@@ -6,6 +6,7 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] report_stage.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # The macros' abstracts carry no antenna values, so the checker cannot see a
 # long net into a macro input or out of a macro output. A diode goes beside
@@ -69,12 +70,28 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage 5_1_repaired
 
-# antennas, then the gaps filled with filler cells (decap cells break Metal1 spacing)
+# antennas, then decap cells in the free row area and the narrowest fill cells in the gaps too narrow for them
 repair_antennas $antenna_cell
 check_antennas
-filler_placement $fill_cells
+filler_placement -prefix $decap_prefix [concat $decap_cells [lrange $fill_cells end-1 end]]
 global_connect
 check_placement
+
+set decap_count 0
+set decap_area 0.0
+set fill_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master getName] in $decap_cells} {
+    incr decap_count
+    set decap_area [expr {$decap_area + $area}]
+  } elseif {[$master getName] in $fill_cells} {
+    set fill_area [expr {$fill_area + $area}]
+  }
+}
+puts [format "decap: %d cells of %.0f um2, %.1f%% of the free row area" $decap_count $decap_area \
+  [expr {100.0 * $decap_area / ($decap_area + $fill_area)}]]
 
 write_db $results_dir/5_1_grt.odb
 write_def $results_dir/5_1_grt.def

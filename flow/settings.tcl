@@ -17,7 +17,8 @@ set corner_libraries {
 
 # Cells that no repair may use: the kit's reserved cells and the clock gates.
 # The decap cells are barred too, because the router refills the gaps that
-# its antenna diodes leave and a decap cell there breaks Metal1 spacing (M1.b).
+# its antenna diodes leave, and a decap cell put in after routing breaks
+# Metal1 spacing (M1.b). They are placed by name before routing instead.
 set dont_use_cells {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_decap_*}
 
 set sram_masters {
@@ -122,6 +123,33 @@ set dac_front_gap   4.32
 set front_rows 6
 set front_gap  5.76
 
+# spare cells
+# One group holds what a late fix takes in any unit. Groups cluster on the
+# registers of each region, a region's base count follows its share of the
+# cell area, and further groups go where a register is still out of reach.
+# Clusters are planned to a shorter reach than the limit, because the
+# legalizer spreads a group's cells around its point.
+set spare_group {
+  inv_0   sg13g2_inv_1
+  inv_1   sg13g2_inv_1
+  nand2_0 sg13g2_nand2_1
+  nand2_1 sg13g2_nand2_1
+  nor2_0  sg13g2_nor2_1
+  nor2_1  sg13g2_nor2_1
+  aoi21   sg13g2_a21oi_1
+  mux2    sg13g2_mux2_1
+  xor2    sg13g2_xor2_1
+  buf     sg13g2_buf_2
+  flop    sg13g2_sdfrbpq_1
+}
+set spare_share      0.01
+set spare_reach      150.0
+set spare_plan_reach 140.0
+set spare_clock      clk
+set tie_low_cell     sg13g2_tielo
+set tie_high_cell    sg13g2_tiehi
+set tie_fanout       8
+
 # scan
 set scan_clocks {clk 8 ring_clk 1}
 set first_stage_patterns {*_sync.s1* *_rst.s1*}
@@ -150,6 +178,9 @@ set macro_clock_buffer   sg13g2_buf_8
 set macro_clock_buffer_delay 0.15
 set macro_clock_wire_delay   0.0004
 set macro_clock_trials   6
+# On the routed wires the ECO moves a macro clock whose lead is further than
+# this from its aim, so that it stays within 0.3 to 0.5 ns.
+set macro_clock_tolerance 0.06
 
 # Repair after the tree keeps setup slack for the step from estimated to
 # extracted wires, and a hold margin that the SRAM inputs need.
@@ -166,6 +197,11 @@ set eco_setup_margin    0.10
 set eco_hold_margin     0.05
 set corner_capacitance  {slow 1.12 fast 0.88}
 
-# antennas and fill
+# antennas, decoupling and fill
+# Decap cells fill the free row area before routing, so that the router keeps
+# its wires clear of their Metal1. The router's antenna cure later refills its
+# own gaps with fill cells only, since decap_* stays barred from every step.
 set antenna_cell sg13g2_antennanp
+set decap_cells  {sg13g2_decap_8 sg13g2_decap_4}
+set decap_prefix DECAP_
 set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
