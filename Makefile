@@ -53,7 +53,7 @@ EQ_DIR         := build/eq
 EQ_LIBS        := $(IHP_LIBS_SLOW)
 PNR_DIR        := build/uacr/pnr
 
-.PHONY: ci signoff layout-checks clock-report dac-registers function all synth synth-sky130 equiv-synth layout floorplan grid global-place detail-place place cts global-route detail-route route eco flow-gate check-floorplan \
+.PHONY: ci signoff layout-checks clock-report spare-report dac-registers function all synth synth-sky130 equiv-synth layout floorplan grid global-place detail-place place cts global-route detail-route route eco flow-gate check-floorplan \
         early early-synth clean FORCE
 
 # Stage stamps: each stage depends on a file with the sha256 of its inputs and the words of its settings. The
@@ -274,6 +274,13 @@ $(DAC_DIR)/%.tsv: $(PNR_DIR)/$(FINAL_STAGE).def flow/dac_report.tcl flow/setting
 clock-report: $(PNR_DIR)/$(FINAL_STAGE).def
 	python3 scripts/clock_report.py $(PNR_DIR)/$(FINAL_STAGE).log --stage $(FINAL_STAGE)
 
+# spare groups, their reach from the registers, and the decap cells
+SPARES_DIR := build/spares
+
+spare-report: $(PNR_DIR)/$(FINAL_STAGE).def
+	@mkdir -p $(SPARES_DIR)
+	python3 scripts/spare_report.py $< $(PNR_DIR)/regions.tsv --table $(SPARES_DIR)/spares.tsv
+
 # every level from a clean checkout to GDS and the views, the project's own checks, then the whole sign-off with
 # the release bars
 signoff: ci clock-report gds views
@@ -285,7 +292,7 @@ function:
 
 # every landing: the RTL checks, then the flow at full size as far as it goes, its netlist's equivalence, the
 # constraints on the placed layout and the floorplan targets
-ci: tools-present function regfile-bench equiv-synth check-kits match xcheck match-faults flow-gate layout-checks clock-report dac-registers check-floorplan early scan-sim equiv-placed scan-faults
+ci: tools-present function regfile-bench equiv-synth check-kits match xcheck match-faults flow-gate layout-checks clock-report spare-report dac-registers check-floorplan early scan-sim equiv-placed scan-faults
 
 # reference match, kit check and four-state check
 include tools/match.mk

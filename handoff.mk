@@ -8,14 +8,15 @@ HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v \
                  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
                  $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc)
 HANDOFF_FILES := $(HANDOFF_VIEWS) $(TOP)_sky130.v dac_match.txt dac_match.tsv dac_pins.tsv scan_chains.tsv \
-                 feed_points.toml
+                 feed_points.toml spares.tsv
 
 .PHONY: handoff
 
 # The package is put together in HANDOFF_DIR.partial and renamed only when every step has passed, so a failed run
 # never leaves a folder that looks complete.
 handoff: views gds match synth-sky130 $(HANDOFF_DEF) doc/interface.rst signoff/feed_points.toml \
-         scripts/pin_order.py scripts/compare_dac.py scripts/feed_points.py scripts/manifest.py
+         scripts/pin_order.py scripts/compare_dac.py scripts/feed_points.py scripts/manifest.py \
+         scripts/spare_report.py scripts/check_floorplan.py flow/settings.tcl
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_DIR).partial
 	@mkdir -p $(HANDOFF_DIR).partial
 	@echo "handoff: $(HANDOFF_DIR)"
@@ -41,10 +42,17 @@ handoff: views gds match synth-sky130 $(HANDOFF_DEF) doc/interface.rst signoff/f
 	@rm -f $(HANDOFF_DIR).partial/feed_points.grid
 	@cp signoff/feed_points.toml $(HANDOFF_DIR).partial/feed_points.toml
 
+# spare cells, from the regions that the clock tree stage wrote
+	@python3 scripts/spare_report.py $(HANDOFF_DEF) $(PNR_DIR)/regions.tsv --table $(HANDOFF_DIR).partial/spares.tsv \
+	  > $(HANDOFF_DIR).partial/spares.txt || { cat $(HANDOFF_DIR).partial/spares.txt; exit 1; }
+	@tail -1 $(HANDOFF_DIR).partial/spares.txt
+	@rm -f $(HANDOFF_DIR).partial/spares.txt
+
 # manifest and the sign-off that the files come from
 	@python3 scripts/manifest.py $(HANDOFF_DIR).partial --files $(HANDOFF_FILES) --report $(HANDOFF_REPORT) \
 	  --signed $(TOP).gds=$(FINAL_DIR)/$(TOP).gds \
 	  --made-from dac_pins.tsv=$(HANDOFF_DEF) --made-from feed_points.toml=$(HANDOFF_DEF) \
+	  --made-from spares.tsv=$(HANDOFF_DEF) \
 	  --same $(TOP).v=$(MATCH_DIR)/ihp/$(TOP).v --same $(TOP)_sky130.v=$(MATCH_DIR)/sky130/$(TOP).v \
 	  -o $(HANDOFF_DIR).partial/MANIFEST.tsv
 	@mv $(HANDOFF_DIR).partial $(HANDOFF_DIR)

@@ -14,7 +14,8 @@ SETTINGS_NAMES = [
     "signal_layers", "blocked_layers", "notch_spacing", "halo_pin_edge",
     "halo_other_edge", "dac_first_offset", "dac_south_pitch", "dac_west_pitch",
     "dac_south_layer", "dac_west_layer", "scan_clocks", "scan_twins",
-    "scan_out_gate", "first_stage_patterns",
+    "scan_out_gate", "first_stage_patterns", "spare_group", "spare_reach", "spare_clock",
+    "tie_low_cell", "tie_high_cell", "tie_fanout", "antenna_cell", "decap_cells", "decap_prefix", "fill_cells",
 ]
 
 WEST_PORTS = ["clk", "rst_n", "tx_*", "frame_*"]
@@ -51,13 +52,15 @@ def read_lef(path, macros):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"size": (0.0, 0.0), "outputs": set()}
+                macros[name] = {"size": (0.0, 0.0), "inputs": set(), "outputs": set()}
             elif name and words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "PIN":
                 pin = words[1]
             elif name and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
                 macros[name]["outputs"].add(pin)
+            elif name and pin and words[0] == "DIRECTION" and words[1] == "INPUT":
+                macros[name]["inputs"].add(pin)
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
 
@@ -442,8 +445,10 @@ def check_chains(path, design, masters, settings, checker):
     plain = [name for name, component in design["components"].items() if component["master"] in plain_masters]
     check(not plain, f"every flop is a scan flop ({len(plain)} plain)")
     listed = [member[2] for members in chains.values() for member in members]
-    check(set(listed) == flops and len(listed) == len(flops),
-          f"each of the {len(flops)} scan flops is in exactly one chain ({len(listed)} listed)")
+    # spare flops join a chain only when a metal fix puts them to use
+    chained = {name for name in flops if not name.startswith("spare_")}
+    check(set(listed) == chained and len(listed) == len(chained),
+          f"each of the {len(chained)} scan flops is in exactly one chain ({len(listed)} listed)")
 
     def forward(net):
         """Nets that carry the value of net through buffers, with their inversion."""
@@ -476,7 +481,7 @@ def check_chains(path, design, masters, settings, checker):
         return net, inverted
 
     enable = {net for net, inverted in forward(terminal_net.get(("PIN", "scan_en"))).items() if not inverted}
-    stray = [name for name in flops if terminal_net.get((name, "SCE")) not in enable]
+    stray = [name for name in chained if terminal_net.get((name, "SCE")) not in enable]
     check(not stray, f"scan_en reaches every scan enable, through a tree of {len(enable) - 1} nets"
           + ("" if not stray else f" ({len(stray)} not, such as {stray[0]})"))
 

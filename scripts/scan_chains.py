@@ -94,7 +94,8 @@ def header(args):
             elif instance not in scan_flops:
                 problems.append(f"chain {chain}: {instance} is not a scan flop of the netlist")
             listed.add(instance)
-    unlisted = scan_flops - listed
+    # spare flops join a chain only when a metal fix puts them to use
+    unlisted = {name for name in scan_flops - listed if not name.startswith("spare_")}
     if unlisted:
         problems.append(f"{len(unlisted)} scan flops of the netlist are in no chain, e.g. {sorted(unlisted)[0]}")
 

@@ -171,6 +171,13 @@ says = "FAIL  lower bank pair MX, upper bank pair R0"
 needs = ["build/uacr/pnr/5_3_eco.def", "build/uacr/synth/uacr.v"]
 
 [[fault]]
+patch = "tests/faults/spare_group_lost.patch"
+build = "python3 tests/faults/damage.py spare-group build/uacr/pnr/5_3_eco.def --added-after build/uacr/pnr/3_2_stitched.log"
+command = "make -o build/uacr/pnr/5_3_eco.def spare-report"
+says = "FAIL  spare reach 150.0 um exceeded"
+needs = ["build/uacr/pnr/5_3_eco.def", "build/uacr/pnr/regions.tsv", "build/uacr/pnr/3_2_stitched.log"]
+
+[[fault]]
 patch = "tests/faults/eco_without_hold_repair.patch"
 build = "python3 tests/faults/damage.py summary build/uacr/pnr/5_3_eco.log --stage 5_3_eco --set hold -0.043"
 command = "make -o build/uacr/pnr/5_3_eco.def flow-gate"

@@ -127,6 +127,57 @@ def orient(args):
     sys.exit(f"{args.def_file}: no placed component {args.component}")
 
 
+def spare_group(args):
+    text = read(args.def_file)
+    components = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.S | re.M)
+    nets = re.search(r"^NETS (\d+) ;\n(.*?)^END NETS", text, re.S | re.M)
+    if not components or not nets:
+        sys.exit(f"{args.def_file}: no components or nets")
+
+    # the region's group with the highest number, which the flow makes last
+    prefixes = []
+    for region in args.region or []:
+        numbers = re.findall(r"^\s*- spare_g(\d{3})_" + region + r"_\S+ ", components.group(2), re.M)
+        if not numbers:
+            sys.exit(f"{args.def_file}: no spare group in region {region}")
+        prefixes.append(f"spare_g{max(numbers)}_{region}_")
+
+    # the groups added after legalization, numbered from the planned count that the placement log gives
+    if args.added_after:
+        planned = re.search(r"^spares: (\d+) groups of ", read(args.added_after), re.M)
+        if not planned:
+            sys.exit(f"{args.added_after}: no count of planned spare groups")
+        added = sorted(set(re.findall(r"^\s*- (spare_g(\d{3})_\S+?)_(?:inv|nand2|nor2|aoi21|mux2|xor2|buf|flop|tie)",
+                                      components.group(2), re.M)))
+        prefixes += sorted({name + "_" for name, number in added if int(number) >= int(planned.group(1))})
+    if not prefixes:
+        sys.exit(f"{args.def_file}: no spare group chosen")
+    pattern = "|".join(re.escape(prefix) for prefix in prefixes)
+
+    body, removed = re.subn(r"^\s*- (?:" + pattern + r")\S+ [^;]*;\n", "", components.group(2), flags=re.M)
+    head = f"COMPONENTS {int(components.group(1)) - removed} ;\n"
+
+    # their pins, and the nets left without a pin
+    kept = []
+    pins = dropped = 0
+    for statement in nets.group(2).split(";\n"):
+        if not any(prefix in statement for prefix in prefixes):
+            kept.append(statement)
+            continue
+        statement, count = re.subn(r"\( (?:" + pattern + r")\S+ \S+ \) ?", "", statement)
+        pins += count
+        if re.search(r"\( \S+ \S+ \)", statement.split("+", 1)[0]):
+            kept.append(statement)
+        else:
+            dropped += 1
+    net_head = f"NETS {int(nets.group(1)) - dropped} ;\n"
+
+    write(args.def_file, text[:components.start()] + head + body + text[components.end(2):nets.start()] + net_head
+          + ";\n".join(kept) + text[nets.end(2):])
+    print(f"{args.def_file}: {' '.join(prefix.rstrip('_') for prefix in prefixes)} removed, {removed} components, "
+          f"{pins} net pins and {dropped} nets")
+
+
 # dac tables
 
 def dac_register(args):
@@ -174,6 +225,14 @@ def main():
     command.add_argument("--component", required=True)
     command.add_argument("--to", required=True, choices=["N", "S", "FN", "FS", "E", "W", "FE", "FW"])
     command.set_defaults(run=orient)
+
+    command = commands.add_parser("spare-group", help="remove spare groups from a DEF")
+    command.add_argument("def_file")
+    command.add_argument("--region", action="append", help="region whose last group goes",
+                         choices=["front_end", "lane_0", "lane_1", "lane_2", "lane_3", "combiner_se", "combiner_nw"])
+    command.add_argument("--added-after", metavar="LOG",
+                         help="global placement log; every group numbered from its planned count goes")
+    command.set_defaults(run=spare_group)
 
     command = commands.add_parser("dac-register", help="move the register of a dac port in the dac tables")
     command.add_argument("tables", nargs="+")
