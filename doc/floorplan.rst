@@ -138,3 +138,222 @@ Metal5 straps (1.8 um wide, 16.8 um pitch) cross every macro and reach its
 Metal4 supply pins (VDD!, VDDARRAY! to VDD, and VSS!).
 Because the rails run parallel to Metal5, they reach it through Metal4 straps
 1 um wide under the TopMetal1 straps, where the rails' via stacks stand.
+
+Spare cells
+-----------
+
+Once the chip's base layers are made, a logic fix can only rewire metal, so
+the rows hold groups of spare gates that such a fix can connect.
+The mix follows what a late fix needs in each unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - typical late fix
+     - cells it takes
+   * - lanes and combiner
+     - an operand or sign select, a rounding or saturation bit
+     - XOR, 2:1 mux, and-or-invert, inverter
+   * - Farrow, delay line and tracker
+     - a bank-rotation or limit condition, an address qualifier
+     - NAND, NOR, and-or-invert, inverter
+   * - sequencer, loader, writer, register file, ring node
+     - a qualified enable, a sticky status bit, one more register stage
+     - NAND, NOR, reset flop, buffer
+
+Every group therefore holds the same cells, so that any fix finds all of them
+at one place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+   * - inverter
+     - sg13g2_inv_1
+     - 2
+   * - two-input NAND
+     - sg13g2_nand2_1
+     - 2
+   * - two-input NOR
+     - sg13g2_nor2_1
+     - 2
+   * - and-or-invert
+     - sg13g2_a21oi_1
+     - 1
+   * - 2:1 mux
+     - sg13g2_mux2_1
+     - 1
+   * - XOR
+     - sg13g2_xor2_1
+     - 1
+   * - buffer
+     - sg13g2_buf_2
+     - 1
+   * - reset flop
+     - sg13g2_sdfrbpq_1
+     - 1
+   * - tie cells
+     - sg13g2_tielo, sg13g2_tiehi
+     - 3, 1
+
+With its tie cells a group takes 183.3 um2.
+The inputs are tied low, and the flop's RESET_B high, through the group's own
+tie cells (at most eight pins each, the kit's fanout limit), and the outputs
+are left open.
+The gates and tie cells are marked dont_touch, so that no repair or ECO step
+sizes, removes or reuses them.
+
+Each register should lie within 150 um of a complete group, which keeps the
+wires of a metal fix as short as an ordinary local route.
+``flow/spare_cells.tcl`` plans the groups after global placement.
+A region's base count is 1% of its cell area divided by the group's area.
+Its groups start spread out over the region's registers and move to the
+centres of the registers nearest to them, and each group is put on the
+register nearest its centre, which never lies on a macro.
+Groups are then added at the registers still further than 140 um from every
+group, and after legalization once more where the legalizer has pushed a
+group out of reach, because full rows in front of a macro move a group by up
+to 185 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - share of cell area
+     - base groups
+     - for reach, planned
+     - for reach, after legalization
+     - groups
+   * - front end
+     - 35.0%
+     - 29
+     - 10
+     - 9
+     - 48
+   * - lane 0
+     - 13.3%
+     - 11
+     - 1
+     - 1
+     - 13
+   * - lane 1
+     - 13.3%
+     - 11
+     - 1
+     - 4
+     - 16
+   * - lane 2
+     - 13.3%
+     - 11
+     - 2
+     - 2
+     - 15
+   * - lane 3
+     - 13.3%
+     - 11
+     - 4
+     - 3
+     - 18
+   * - combiner, southeast
+     - 5.9%
+     - 5
+     - 0
+     - 1
+     - 6
+   * - combiner, northwest
+     - 5.8%
+     - 5
+     - 2
+     - 0
+     - 7
+   * - total
+     -
+     - 83
+     - 20
+     - 20
+     - 123
+
+The 123 groups hold 1,845 cells and 22,540 um2, 1.35% of the standard-cell
+area, which the reach sets more than the base count.
+The front end needs the most groups for reach, because its registers are
+spread from the west ports to the ring node at the south edge and around the
+bank cluster.
+``make spare-report`` reads the routed DEF, reports the groups by region and
+cell, and fails on an incomplete or used group, a tie net over eight pins or a
+register beyond 150 um.
+
+The spare flop is the design's own scan flop, clocked from ``clk`` like any
+other register: it is connected to the clock before the tree is built, so the
+tree builder takes it as an ordinary sink.
+It joins no scan chain.
+A spare holds a constant and drives nothing, so in a chain it would only add
+a shift cycle, and the chains are stitched before the spares exist.
+A fix that puts a spare flop to use connects its SCD and SCE into the nearest
+chain in the same metal change.
+A fix in the ring node moves the flop's CLK to a leaf net of the ``ring_clk``
+tree.
+
+Decoupling cells
+----------------
+
+The kit's decap cells (sg13g2_decap_8 and sg13g2_decap_4) fill the free row
+area after the last placement step, ahead of routing, so that the router
+keeps its wires clear of their Metal1.
+sg13g2_fill_2 and sg13g2_fill_1 close the gaps too narrow for a decap cell.
+A decap cell put in after routing breaks the Metal1 spacing (M1.b) next to
+the wires that run over its site, so every later step uses fill cells only.
+The ECO stage takes the decap cells out with the fill and puts them back on
+the sites that its repair did not take, and the router's antenna repair
+refills its own gaps with fill cells.
+
+``make spare-report`` gives the decap cells of the routed layout by region
+(the placement regions' boxes, the rest counted as front end).
+Free row area is the area of the decap and fill cells; antenna diodes are left
+out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - decap cells
+     - decap area (um2)
+     - share of the free row area
+   * - front end
+     - 19,286
+     - 217,449
+     - 86.1%
+   * - lane 0
+     - 6,591
+     - 73,407
+     - 84.8%
+   * - lane 1
+     - 6,726
+     - 74,757
+     - 85.0%
+   * - lane 2
+     - 5,831
+     - 64,272
+     - 83.5%
+   * - lane 3
+     - 12,733
+     - 146,854
+     - 89.8%
+   * - combiner, southeast
+     - 4,953
+     - 57,121
+     - 89.3%
+   * - combiner, northwest
+     - 4,762
+     - 54,183
+     - 87.8%
+   * - total
+     - 60,882
+     - 688,042
+     - 86.7%
+
+The rest of the free row area is in gaps narrower than a decap cell.
+Of the 61,075 decap cells placed before routing, the ECO stage put back
+60,882 and left 193 sites to its new and resized cells.

@@ -404,6 +404,42 @@ seen only in ``dac_data``.
 The scan chains hold the wrappers' registers around each SRAM but not the
 SRAMs.
 
+Metal-only changes
+------------------
+
+Once the chip's base layers are made, a fix in the block may change only
+Metal1 to Metal5 and Via1 to Via4.
+Everything up to the contacts stays, and so do TopVia1 and TopMetal1, which
+hold the power grid and the block's supply pins.
+TopMetal2 belongs to the chip.
+The rows hold 123 groups of spare cells for such a fix (chapter Floorplan,
+section Spare cells), every register within 150 um of a complete group.
+
+The spares are found by name in the routed database, for example
+``get_cells spare_g*_lane_2_*`` for the groups of lane 2.
+An instance is named ``spare_g<group>_<region>_<kind>``, where the region is
+``front_end``, ``lane_0`` to ``lane_3``, ``combiner_se`` or ``combiner_nw``,
+and the kind is one of ``inv_0``, ``inv_1``, ``nand2_0``, ``nand2_1``,
+``nor2_0``, ``nor2_1``, ``aoi21``, ``mux2``, ``xor2``, ``buf``, ``flop`` or a
+tie cell (``tielo_<n>``, ``tiehi_0``).
+``spares.tsv`` of the package lists every one with its cell, region and
+place.
+The gates and tie cells are dont_touch in the database, and each input is on
+a tie net of its own group (``spare_g<group>_low_<n>`` or
+``spare_g<group>_high_0``).
+A fix takes the group nearest the logic that it changes, moves the inputs
+that it uses from the tie nets to the design's nets, connects the outputs,
+and routes again only the nets that it touched.
+A spare flop is already on the ``clk`` tree, and its SCD and SCE pins let the
+fix splice it into the nearest scan chain.
+
+Such a change is an ECO on the release's routed database, with its own
+sign-off configuration that includes the same limits and has a ``[frozen]``
+table whose start is that database.
+The table keeps ``base_layers`` (the same cells in the same places, fill and
+decap cells too), ``ports``, ``pins``, ``pin_order`` and ``outline``, and
+lists Metal1 to Metal5 and their vias as the layers that may change.
+
 What the sign-off did not check
 -------------------------------
 
