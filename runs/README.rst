@@ -135,3 +135,53 @@ fix.
      - 0, and 0 with the extra rules
      - 1.64
      - ``signoff.rst``, ``extra_drc.rst``
+   * - spare groups and decap cells, first layout
+     - de6dd1d
+     - ECO on the routed layout; spare report and clock report FAIL
+     - +0.122 (flow)
+     - 0
+     - +0.092 (fast)
+     -
+     - 0
+     -
+     - ``spares.rst``
+   * - macro clock buffers moved to other tree nets by the ECO
+     - de6dd1d
+     - ECO; clock report FAIL (lead 0.406 to 0.566 ns)
+     - +0.145 (flow)
+     - 0
+     - +0.094 (fast)
+     -
+     - 0
+     -
+     - ``spares.rst``
+   * - macro clock buffers sized by the ECO
+     - de6dd1d
+     - ECO; spare report FAIL (7 registers up to 191 um)
+     - +0.123 (flow)
+     - 0
+     - +0.087 (fast)
+     -
+     - 0
+     -
+     - ``spares.rst``
+   * - spare groups added after legalization
+     - de6dd1d
+     - ECO; clock report FAIL (lead up to 0.516 ns)
+     - +0.071 (flow)
+     - 0
+     - +0.089 (fast)
+     -
+     - 0
+     -
+     - ``spares.rst``
+   * - delay cell among the macro clock choices, 8 threads
+     - de6dd1d
+     - sign-off, PASS (30 checks, faults applicable)
+     - +0.071 (flow), +0.131 (sign-off)
+     - 0
+     - +0.089 (flow), +0.086 (sign-off)
+     - 485 tracks on 389 edges, reserve only
+     - 0
+     - 1.67
+     - ``spares.rst``, ``signoff.rst``

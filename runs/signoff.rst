@@ -171,3 +171,19 @@ That run, ``signoff run signoff/uacr_extra_drc.toml --only drc
 clone, gave ``PASS  drc  3 of 3 items passed, 2008 s`` with the extra rules
 on: the release GDS has no marker of the kit's main or extra rules (density
 not checked, SRAM insides not checked).
+
+Release 1.1: spare cells and decap cells
+----------------------------------------
+
+The layout with spare cell groups and decap cells (``spares.rst``) was signed
+off by ``signoff run signoff/uacr.toml --record`` on the build of
+``make ci`` at 8 threads, with the flow of commit ad2a440:
+SIGNOFF PASS, 30 checks passed, frozen, rebuilt, levels and record not
+applicable, in 62 minutes.
+It wrote the new figures to ``runs/signoff.csv``: setup +0.13067 ns (slow
+corner), hold +0.086285 ns (fast corner), cell area 1.6749 mm2, wire length
+6.3331 m and 134.25 mW on the sustained workload.
+The faults check caught the seven faults that are planted outside a release,
+the new spare report fault among them.
+The static IR drop was 0.270% (3.24 mV) on VDD and 0.180% (2.16 mV) on VSS,
+the clock slew 58.9 ps and the port skew 0.116 ns.
