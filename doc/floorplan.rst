@@ -214,9 +214,8 @@ Its groups start spread out over the region's registers and move to the
 centres of the registers nearest to them, and each group is put on the
 register nearest its centre, which never lies on a macro.
 Groups are then added at the registers still further than 140 um from every
-group, and after legalization once more where the legalizer has pushed a
-group out of reach, because full rows in front of a macro move a group by up
-to 185 um.
+group, and after legalization once more wherever a register is out of reach,
+because the legalizer moved some groups by up to 185 um from their points.
 
 .. list-table::
    :header-rows: 1

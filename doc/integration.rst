@@ -42,7 +42,8 @@ Views
      - everything inside the block except the pins and the supply straps
    * - ``uacr.v``
      - the routed netlist
-     - the fill cells (``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``)
+     - the fill and decap cells (``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``,
+       ``sg13g2_decap_4`` and ``_8``)
    * - ``uacr_<corner>.lib``
      - the timing model of the routed layout at one corner, with that
        corner's SPEF, the kit's cell and SRAM Liberty of that corner,
@@ -143,7 +144,7 @@ kit's DRC deck for NWell).
      - 1.43 um (straps at the notch's south edge), 6.66 um elsewhere
      - 1.64 um
    * - Activ, GatPoly, NWell
-     - 5.53 um (NWell)
+     - 6.00 um (NWell)
      - 1.80 um (NWell of another net)
 
 Supplies
@@ -165,9 +166,9 @@ The package step makes them again from the routed DEF and fails if they
 differ from the committed file.
 The block's own share of the static IR drop is 3% of the supply on each
 rail, counted from ideal supplies at the feed points.
-The sign-off run measured 0.207% (2.49 mV) on VDD and 0.180% (2.15 mV) on
-VSS (``ir`` check of ``report.json``), with 132.7 mW on the sustained
-workload at the typical corner (``power`` check), which is about 111 mA at
+The sign-off run measured 0.270% (3.24 mV) on VDD and 0.180% (2.16 mV) on
+VSS (``ir`` check of ``report.json``), with 134.3 mW on the sustained
+workload at the typical corner (``power`` check), which is about 112 mA at
 1.2 V.
 The chip's grid must bring every feed point within the chip's own drop budget
 and carry that current, and its TopMetal2 straps over the block must keep
@@ -194,29 +195,29 @@ check of ``report.json``), from which the port budgets count.
      - ``ring_clk``, earliest to latest
      - ``ring_clk``, mean at the registers
    * - slow
-     - 1.167 to 1.720 ns
-     - 0.553 ns
-     - 1.715 ns
-     - 0.552 to 0.572 ns
-     - 0.603 ns
+     - 1.188 to 1.719 ns
+     - 0.531 ns
+     - 1.707 ns
+     - 0.569 to 0.576 ns
+     - 0.628 ns
    * - typical
-     - 0.752 to 1.095 ns
-     - 0.343 ns
-     - 1.116 ns
-     - 0.348 to 0.366 ns
-     - 0.390 ns
+     - 0.745 to 1.110 ns
+     - 0.365 ns
+     - 1.119 ns
+     - 0.361 to 0.365 ns
+     - 0.413 ns
    * - fast
-     - 0.507 to 0.740 ns
-     - 0.233 ns
-     - 0.773 ns
-     - 0.235 to 0.246 ns
-     - 0.271 ns
+     - 0.502 to 0.761 ns
+     - 0.259 ns
+     - 0.782 ns
+     - 0.245 to 0.249 ns
+     - 0.290 ns
 
 The earliest ``clk`` sinks are the SRAM clock pins, which lead the registers
-around them on purpose, by 0.404 to 0.472 ns (``make clock-report`` on the
+around them on purpose, by 0.408 to 0.447 ns (``make clock-report`` on the
 routed layout).
-The registers alone see ``clk`` at 1.626 to 1.846 ns at the slow corner, a
-skew of 0.220 ns (the same report, from the routed layout's stage log, late
+The registers alone see ``clk`` at 1.574 to 1.832 ns at the slow corner, a
+skew of 0.258 ns (the same report, from the routed layout's stage log, late
 arrival with the constraints' 5% derate and the port driver).
 
 The chip's clock tree must deliver ``clk`` to the block's pin earlier than to
@@ -303,11 +304,11 @@ Liberty views, read with the static timing analyzer with ``clk`` driven by an
    * - corner
      - ``dac_data`` and ``dac_strobe``
    * - slow
-     - 2.130 to 2.515 ns
+     - 2.132 to 2.444 ns
    * - typical
-     - 1.331 to 1.546 ns
+     - 1.370 to 1.545 ns
    * - fast
-     - 0.883 to 1.004 ns
+     - 0.926 to 1.034 ns
 
 These figures include the block's clock insertion delay.
 
@@ -456,7 +457,8 @@ What the sign-off did not check
      - black boxes in DRC and LVS, their insides are the kit's
    * - the kit's extra DRC rules
      - not run by the sign-off, as at a release, for a design of over 10,000
-       cells; run once apart on the same GDS, with no marker in 862 rules
+       cells; run once apart on a GDS of the same layout, equal to the
+       package's GDS record by record but for its dates, with no marker
        (``runs/extra_drc.rst``)
    * - glitch power
      - the power figures come from an activity without cell delays
@@ -467,7 +469,7 @@ What the sign-off did not check
        on the scan shift simulation, and its clock-domain crossings were not
        searched
    * - proof of the RTL
-     - 1,697 of 39,802 compare points of the routed netlist against the RTL, in
+     - 1,688 of 39,802 compare points of the routed netlist against the RTL, in
        the lanes' gain interpolation, rest on 20,000 random cycles instead
        of a proof
    * - surviving mutants

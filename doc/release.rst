@@ -1,16 +1,191 @@
+Releases
+========
+
+Each release of ``uacr`` is a signed-off layout of the block on IHP SG13G2 at
+126.72 MHz, with the sky130 reference netlist that gives the same output set
+by set, and the package that chip integration receives from it
+(``make handoff``, chapter Integration).
+
+Release 1.1
+-----------
+
+Release 1.1 is the block of release 1.0, with the same RTL (commit de6dd1d)
+and the same outline, made ready for metal-only changes.
+Once the chip's base masks are made, a late logic fix can only rewire metal,
+and chip integration expects decoupling under a block's switching logic.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - reason and result
+   * - spare cell groups
+     - 123 groups of two inverters, two NAND2, two NOR2, an and-or-invert,
+       a 2:1 mux, an XOR, a buffer and a reset scan flop, with their own tie
+       cells (1,845 cells, 1.35% of the cell area), so that every register
+       lies within 150 um of a complete group (139.9 um at most; chapter
+       Floorplan, section Spare cells)
+   * - decap cells
+     - 60,882 decap cells in 86.7% of the free row area, placed before
+       routing so that the router keeps clear of their Metal1; the main DRC
+       deck finds no marker (chapter Floorplan, section Decoupling cells)
+   * - macro clock buffers sized on the routed wires
+     - the spare flops changed the clock tree, and the routed SRAM clock lead
+       left its 0.3 to 0.5 ns window; the ECO stage now picks each
+       macro clock buffer, or a delay cell, from the extracted lead
+       (0.408 to 0.447 ns, ``runs/spares.rst``)
+   * - ``make spare-report`` in ``make ci``
+     - reports the groups and decap cells and fails on an incomplete or used
+       group or a register out of reach; a planted fault shows it failing
+   * - ``spares.tsv`` in the package
+     - every spare instance with its cell, region and place, for the
+       metal-only changes of the chapter Integration
+
+Nothing of the RTL, the constraints or the targets changed.
+
+What it holds
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - source
+   * - RTL
+     - commit de6dd1d, as in release 1.0
+   * - layout
+     - the flow of ``flow/``, ``constraints/`` and ``tools/`` as of commit
+       1cac3b8, built from a clean checkout at 8 threads; the flow's last
+       change that moves the layout is commit b547229
+   * - sign-off run
+     - a fresh clone of commit b68f4b7 with an empty ``build/``: ``make ci
+       clock-report gds views`` rebuilt everything at 8 threads (59
+       minutes); the clone was then brought to commit 1cac3b8, which adds
+       only the recorded figures and run records, and ``signoff run
+       signoff/uacr.toml --release``, the command of ``make signoff``, gave
+       SIGNOFF PASS, 31 checks passed, the faults check with all ten planted
+       faults caught and the record check 17 of 17, in 51 minutes
+       (``runs/signoff.rst``, section Release 1.1 run from a fresh clone)
+   * - hand-off package
+     - ``make handoff`` in the same clone: 18 files and ``MANIFEST.tsv``,
+       627 MB, the manifest naming commit 1cac3b8 (clean checkout) and the
+       sign-off verdict PASS, with ``spares.tsv`` among the files
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Figures come from the release run unless the last column names another run.
+Release 1.0's figures are in its own section below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - target
+     - specification
+     - release 1.1
+     - run
+   * - output rate
+     - 264 cycles per output set
+     - 264
+     - bench ``workload``
+   * - latency, transmit handshake to strobe
+     - at most 552 cycles
+     - 524 worst, 261 best
+     - bench ``latency``
+   * - sky130 and IHP netlists bit-identical
+     - every output set of the sustained workload
+     - 290 of 290 sets equal (222 not zero)
+     - ``make match`` in the release run
+   * - core clock, slow corner, 5% OCV, 240 ps
+     - 126.72 MHz (7.891 ns)
+     - setup slack +0.131 ns
+     - release run
+   * - hold at every corner, 50 ps
+     - not negative
+     - +0.086 ns (fast corner)
+     - release run
+   * - ring 20 MHz, scan shift 25 MHz
+     - as stated
+     - met; shift setup +6.405 ns
+     - release run
+   * - port budgets (tx 3.9 ns, frame 3.5 ns, dac 2.8 ns, ring 20 ns)
+     - from the mean clock arrival
+     - met
+     - release run
+   * - DAC output registers at their pins
+     - at the inner corner, beside the notch pins
+     - median 23.7 um, at most 37.8 um
+     - ``make dac-registers`` in the release run
+   * - outline
+     - ``die_area_um2`` 5,779,170 to 5,779,180
+     - 5,779,176
+     - release run
+   * - signals Metal1 to Metal5, grid on Metal5 and TopMetal1
+     - TopMetal2 left to the chip
+     - as stated
+     - release run
+   * - static IR drop per rail
+     - 3% from the chip's feed points
+     - 0.270% (3.24 mV) on VDD, 0.180% (2.16 mV) on VSS
+     - release run
+   * - DRC and LVS, no waiver
+     - clean
+     - clean with the main deck; the kit's extra rules clean when run
+       apart on the same layout; density rules not run
+     - release run, ``runs/extra_drc.rst``
+   * - cells
+     - at most 190,000 synthesized
+     - 91,031
+     - release run
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The open items of release 1.0 below stand, with these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state in release 1.1
+   * - global-route reserve
+     - 485 tracks over the router's reserve on 389 edges, none over the
+       physical capacity; detailed routing is clean
+   * - proof of the RTL
+     - 1,688 of 39,802 compare points rest on 20,000 random cycles
+   * - setup slack
+     - +0.131 ns, below release 1.0's +0.177 ns; which of the layout's
+       changes took the difference was not traced
+   * - spare cells in use
+     - no metal fix has been made with the spares, so their use is
+       described (chapter Integration, section Metal-only changes) but not
+       tried on this layout
+   * - sign-off time
+     - the decap cells make the DRC and routing checks about three times
+       slower (``runs/spares.rst``), so ``make ci`` and ``make signoff``
+       take about an hour each
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``uacr`` is the block signed off on IHP SG13G2 at
 126.72 MHz, with the sky130 reference netlist that gives the same output set
 by set.
+Commit 3497205 rebuilds it; later commits build release 1.1.
 It is what chip integration receives: the views, the reference netlist and
 its workload result, the DAC pin order, the scan chain order, the supply
 feed points and a manifest, built by ``make handoff`` (chapter
 Integration).
 
 What it holds
--------------
+~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +216,7 @@ What it holds
        17 files and ``MANIFEST.tsv``, 618 MB, the manifest naming commit 627ce55 (clean checkout) and the sign-off verdict PASS.
 
 Hand-off package
-----------------
+~~~~~~~~~~~~~~~~
 
 ``make handoff`` writes ``build/handoff``.
 The package is built, not kept in the repository; the manifest ties it to
@@ -87,7 +262,7 @@ the commit and the sign-off run.
        of the sign-off run that the files come from
 
 Targets and results
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Figures come from the release run unless the last column names another run.
 
@@ -154,7 +329,7 @@ Figures come from the release run unless the last column names another run.
      - release run
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

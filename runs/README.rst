@@ -185,3 +185,25 @@ fix.
      - 0
      - 1.67
      - ``spares.rst``, ``signoff.rst``
+   * - the kit's extra DRC rules on the 1.1 layout
+     - de6dd1d
+     - DRC, PASS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``extra_drc.rst``
+   * - release 1.1: fresh clone, ``make ci clock-report gds views``, then
+       the release sign-off
+     - de6dd1d
+     - sign-off with the release bars, PASS (31 checks, faults 10 of 10,
+       record 17 of 17)
+     - +0.071 (flow), +0.131 (sign-off)
+     - 0
+     - +0.089 (flow), +0.086 (sign-off)
+     - 485 tracks on 389 edges, reserve only
+     - 0, and 0 with the extra rules
+     - 1.67
+     - ``signoff.rst``, ``extra_drc.rst``

@@ -187,3 +187,47 @@ The faults check caught the seven faults that are planted outside a release,
 the new spare report fault among them.
 The static IR drop was 0.270% (3.24 mV) on VDD and 0.180% (2.16 mV) on VSS,
 the clock slew 58.9 ps and the port skew 0.116 ns.
+
+Release 1.1 run from a fresh clone
+----------------------------------
+
+A fresh clone of commit b68f4b7, with an empty ``build/`` and the same lock,
+ran ``make ci clock-report gds views`` at the pinned 8 threads: every result
+rebuilt from the committed files in 59 minutes, with the same flow figures
+as the recorded build (setup +0.071 ns and hold +0.089 ns in the flow, macro
+clock lead 0.408 to 0.447 ns, ``spares: PASS``) and the same routed DEF,
+byte for byte.
+The clone was then brought to commit 1cac3b8, which changes only
+``runs/`` (the recorded figures and these records), and ran ``signoff run
+signoff/uacr.toml --release``, the command that ``make signoff`` runs after
+those targets.
+``make signoff`` itself was not run, because its prerequisites include the
+``make ci`` checks that had just run, and running them again would have
+added about 50 minutes.
+The sign-off took 51 minutes.
+Its end:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2193 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  routing      6 of 6 items passed, 2963 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 55 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS uacr: 31 passed; not applicable: frozen, rebuilt, levels
+
+The faults check caught all ten planted faults, the spare report's and the
+three release-only ones among them.
+The record check compared 15 figures with those recorded from the
+``make ci`` build, and each was equal at the digits recorded (setup
++0.13067 ns, hold +0.086285 ns, cell area 1.6749 mm2, wire length 6.3331 m,
+134.25 mW), so the fresh clone rebuilt the recorded layout.
+
+``make handoff`` then ran in the same clone and exited 0: 18 files and
+``MANIFEST.tsv`` in ``build/handoff`` (627 MB), ``spares.tsv`` with the
+1,845 spare instances among them, the manifest naming commit 1cac3b8 (clean)
+and this run's verdict, and the package's GDS being the file that the
+sign-off read (sha256 b144ef56...).
+The kit's extra DRC rules were run apart (``extra_drc.rst``).
