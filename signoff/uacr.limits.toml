@@ -84,3 +84,8 @@ max = 552
 figure = "die_area_um2"
 min = 5779170
 max = 5779180
+
+# power on the sustained workload at the signed-off period, typical corner (134.25 mW at release 1.1)
+[[goal]]
+figure = "power_mw"
+max = 124.0
