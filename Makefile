@@ -236,10 +236,28 @@ $(VIEWS_DIR)/checked: flow/check_views.tcl $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/
 	@grep -h '^views:' $(@D)/check.log
 	@touch $@
 
-# negative slack or router violations of the routed layout fail unless signoff/pending lists them
-flow-gate: $(PNR_DIR)/$(FINAL_STAGE).def
+# Placement legality, the supply grid and the signal wires of the routed layout, from the router's own checks in
+# a session of its own. The log is kept only when the session ends, so a crash leaves no report for the gate.
+LAYOUT_REPORT := $(PNR_DIR)/reports/$(FINAL_STAGE)_layout.log
+SUPPLY_NETS   := VDD VSS
+
+$(PNR_DIR)/$(FINAL_STAGE).odb: $(PNR_DIR)/$(FINAL_STAGE).def ;
+
+$(PNR_DIR)/layout_report.sha256: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).odb \
+                                 $(call flow_inputs,flow/layout_report.tcl) FORCE
+	$(call content_stamp,$(PNR_VERSION) $(THREADS) $(FLOW_ENV) $(FINAL_STAGE))
+
+$(LAYOUT_REPORT): $(PNR_DIR)/layout_report.sha256
+	@echo "layout report: $@"
+	@$(FLOW_ENV) LAYOUT_STAGE=$(FINAL_STAGE) $(call pnr_run,flow/layout_report.tcl) > $@.new 2>&1 \
+	  || { tail -20 $@.new; exit 1; }
+	@mv -f $@.new $@
+
+# negative slack, router violations, illegal placement, unconnected supplies or unrouted nets of the routed layout
+# fail unless signoff/pending lists them
+flow-gate: $(PNR_DIR)/$(FINAL_STAGE).def $(LAYOUT_REPORT)
 	python3 scripts/flow_gate.py --log $(PNR_DIR)/$(FINAL_STAGE).log --stage $(FINAL_STAGE) \
-	  --drc $(PNR_DIR)/reports/$(FINAL_STAGE)_drc.rpt
+	  --drc $(PNR_DIR)/reports/$(FINAL_STAGE)_drc.rpt --layout $(LAYOUT_REPORT) $(addprefix --supply ,$(SUPPLY_NETS))
 
 all: synth synth-sky130 equiv-synth layout
 
@@ -253,8 +271,8 @@ early-synth: $(NETLIST)
 clean:
 	rm -rf $(SYNTH_DIR) $(SKY130_DIR) $(EQ_DIR) $(PNR_DIR)
 
-# the sign-off command's macro, supply and routing checks on the routed layout: illegal macros, unconnected
-# supplies and unrouted nets
+# The sign-off command's macro, supply and routing checks on the routed layout. They take most of an hour, so CI
+# leaves them to make signoff and relies on the flow gate's layout report instead; this target runs them by hand.
 layout-checks: $(PNR_DIR)/$(FINAL_STAGE).def
 	signoff run signoff/uacr.toml --only macros,grid,routing -j $(THREADS) --out build/signoff/layout-checks
 
@@ -291,8 +309,9 @@ function:
 	signoff run signoff/uacr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # every landing: the RTL checks, then the flow at full size as far as it goes, its netlist's equivalence, the
+# routed layout's slack, router violations, placement legality, supply grid and unrouted nets (flow-gate), the
 # constraints on the placed layout and the floorplan targets
-ci: tools-present function regfile-bench equiv-synth check-kits match xcheck match-faults flow-gate layout-checks clock-report spare-report dac-registers check-floorplan early scan-sim equiv-placed scan-faults
+ci: tools-present function regfile-bench equiv-synth check-kits match xcheck match-faults flow-gate clock-report spare-report dac-registers check-floorplan early scan-sim equiv-placed scan-faults
 
 # reference match, kit check and four-state check
 include tools/match.mk

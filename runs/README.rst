@@ -207,3 +207,14 @@ fix.
      - 0, and 0 with the extra rules
      - 1.67
      - ``signoff.rst``, ``extra_drc.rst``
+   * - layout report in the flow gate, in place of the sign-off's layout
+       checks in CI, on the 1.1 layout and six damaged copies
+     - de6dd1d
+     - flow gate, PASS; FAIL on each damaged copy
+     - +0.071 (flow)
+     - 0
+     - +0.089 (fast)
+     -
+     - 0
+     -
+     - ``ci.rst``

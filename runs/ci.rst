@@ -1,0 +1,144 @@
+Layout checks in CI (release 1.1 layout)
+========================================
+
+Until release 1.1, ``make ci`` ran the target ``layout-checks``, which calls
+the sign-off command's macros, grid and routing checks on the routed,
+decap-filled layout.
+The last CI run of release 1.1 took 3,202 s, and the routing check alone took
+about 38 minutes of it.
+CI now leaves ``layout-checks`` out; the target stays for use by hand, and
+``make signoff`` still runs the whole sign-off, these three checks included.
+In their place the flow gate (``make flow-gate``) reads a layout report that
+the router's own commands write on the final database
+(``build/uacr/pnr/5_3_eco.odb``) in a session of its own
+(``flow/layout_report.tcl``, log in
+``build/uacr/pnr/reports/5_3_eco_layout.log``).
+
+The report prints one result line for each of these:
+
+- placement legality, from ``check_placement``,
+- the connectivity of each supply net, from ``check_power_grid -net``,
+- the instance supply pins that are not on a supply net of their own kind,
+- the signal nets with two or more terminals and no wire (unrouted),
+- the routed signal nets whose wire does not join all their terminals (open).
+
+A net is taken as joined when shapes of one layer touch, a via joins its
+layers, and each terminal touches the wire on a layer of its pin.
+The gate fails on a missing, repeated or unparsed result line, on a supply
+net of ``SUPPLY_NETS`` (VDD, VSS) without its grid line, and on a report with
+no supply pins or no signal nets.
+A miss fails unless ``signoff/pending`` lists its key, as for slack and
+router violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss
+     - before: ``make ci``
+     - after: ``make ci``
+     - pending key
+   * - negative slack
+     - flow gate, ECO summary line
+     - unchanged
+     - ``flow-setup``, ``flow-hold``
+   * - router violation
+     - flow gate, router's last report
+     - unchanged
+     - ``flow-drc``
+   * - illegal macro or cell placement
+     - sign-off macros check
+     - flow gate, ``check_placement``
+     - ``flow-placement``
+   * - unconnected supply
+     - sign-off grid check
+     - flow gate, ``check_power_grid`` for VDD and VSS, and every instance
+       supply pin on its net
+     - ``flow-grid``
+   * - unrouted or open signal net
+     - sign-off routing check
+     - flow gate, nets without wire and wires that leave a terminal apart
+     - ``flow-unrouted``
+
+Failures seen
+-------------
+
+Each new check was seen to fail once on a damaged copy of the 1.1 routed
+database (RTL de6dd1d, built at 8 threads), made by a few lines of
+OpenROAD Tcl in a scratch folder outside the repository and then run through
+``flow/layout_report.tcl`` and ``scripts/flow_gate.py``.
+Every run exited with 1 at the gate, and the intact database passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - damaged copy
+     - line of the gate
+   * - SRAM ``gen_lane[0].u_lane.u_history.u_macro`` moved onto
+       ``u_gain.u_macro`` of the same lane
+     - ``fail: placement illegal, 1 fault (Macro_overlap_failures; DPL-0033)``,
+       and ``fail: 337 of 107343 signal nets open``, since the moved pins left
+       their wires
+   * - flop ``gen_lane[0].u_lane.farrow_data_l[0]$_DFF_P_`` moved 70 nm east,
+       off the site grid
+     - ``fail: placement illegal, 1 fault (Site_alignment_failures; DPL-0033)``
+   * - the same flop's VDD pin taken off VDD
+     - ``fail: 1 of 419295 supply pins off their net, such as
+       gen_lane\[0\].u_lane.farrow_data_l\[0\]$_DFF_P_/VDD``
+   * - the 21 Metal1 vias of the VDD rail at y = 313.74 um removed
+     - ``fail: grid VDD unconnected (3 unconnected shape, 875 unconnected
+       instance; PSM-0069)``
+   * - wire of net ``_003383_`` destroyed (``odb::dbWire_destroy``)
+     - ``fail: 1 of 107343 signal nets unrouted, such as _003383_``
+   * - wire of net ``_005928_`` replaced by 0.48 um of Metal1 at one of its
+       two pins
+     - ``fail: 1 of 107343 signal nets open, such as _005928_``
+   * - router report with one violation
+     - ``fail: 1 router violations``
+
+The gate also stopped on a report without its open line (``no open line``),
+without the VSS grid line (``no grid line of supply net VSS``), with an
+unrouted count that was not a number (``unparsed line``) and on a missing
+report, and it failed on a ``flow-grid`` row in the pending list while the
+grid was met.
+A ``flow-unrouted`` row let the destroyed wire pass as ``open``.
+On the intact database the report printed:
+
+.. code-block:: text
+
+   layout: placement legal
+   layout: supply nets VDD VSS
+   layout: grid VDD connected
+   layout: grid VSS connected
+   layout: supply pins off their net 0 of 419295
+   layout: unrouted nets 0 of 107343
+   layout: open nets 0 of 107343
+
+The damaged copies are not planted by the sign-off's faults check, whose
+fault list belongs to the sign-off configuration.
+
+Time
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+   * - whole ``make ci``
+     - 3,202 s (last CI run of release 1.1)
+     - not measured
+   * - layout checks in CI
+     - about 38 minutes for the routing check alone
+     - 9 to 13 s for the layout report, one session at 4 threads
+   * - ``make flow-gate`` with the report up to date
+     -
+     - 1.9 s, mostly the content stamp's sums of the DEF and database
+
+The whole ``make ci`` after the change was not run for this record, because
+its stages would have been rebuilt from the floorplan on a shared machine, so
+the time it saves is estimated from the routing check's share alone.
+The report was run at 4 threads; CI runs it at the pinned 8.
+The sign-off's ``eco_without_hold_repair`` fault calls ``make flow-gate``,
+which now also makes the layout report from ``5_3_eco.odb``; that fault was
+not run with this change.
