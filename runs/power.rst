@@ -1,0 +1,190 @@
+Power recovery on the sustained workload (release 1.2)
+======================================================
+
+Release 1.1 draws 134.25 mW in the sign-off's power check: the routed
+netlist with its extracted parasitics at the typical corner, switched by
+the bench's ``workload`` run at the signed-off period.
+The goal of release 1.2 is 124.0 mW on the same run, with nothing changed at
+a port.
+
+Analysis of release 1.1
+-----------------------
+
+``scripts/power_table.py`` groups the power check's per-instance rows by
+unit and class and lists every register group with its load duty.
+Synthesis flattens the logic, so a logic cell goes to the unit whose
+registers and macros its forward cone reaches most.
+The duty of a register is the share of cycles in which its D differs from
+its Q, which is its Q toggles per clock cycle, taken from the check's own
+activity.
+Each tree buffer's power is shared evenly over the registers below it.
+The whole breakdown of release 1.1 is in ``power_1.1.rst``; its parts add
+up to 134.254 mW, the check's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - internal mW
+     - switching mW
+     - total mW
+   * - macros
+     - 13
+     - 47.92
+     - 0.18
+     - 48.11
+   * - registers
+     - 12,254
+     - 45.29
+     - 2.78
+     - 48.07
+   * - clock tree buffers
+     - 2,755
+     - 9.17
+     - 10.62
+     - 19.80
+   * - other logic
+     - 94,294
+     - 5.81
+     - 12.33
+     - 18.15
+   * - clock gates, decap and fill
+     - 100,325
+     - 0.08
+     - 0.02
+     - 0.14
+
+The macros draw power only when their enables are high, so their share is
+the accesses that the algorithm needs: the four gain memories take 33.45 mW
+and the four history memories 12.34 mW.
+The registers are where the clock costs power without work.
+A register on the free-running clock takes 4.1 to 5.5 uW of internal power
+even when its D never changes (a spare flop takes 5.4 uW), and about 2.1 uW
+more of tree power, while a register of the same kind behind one of the 32
+existing gates takes 1.3 to 2.7 uW.
+4,203 of the 12,254 registers (34.3%) were behind a gate.
+
+Register groups that load in few cycles and sit on the free-running clock
+(merged over the copies in the four lanes and the four banks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - duty
+     - mW with tree share
+   * - loader entries (``u_loader.entry_data``, ``entry_addr``, ``entry_last``)
+     - 1,060
+     - 0.0016
+     - 6.64
+   * - lane result registers (``gen_channel[*].result_i``, ``result_q``)
+     - 1,312
+     - 0.0012
+     - 8.67
+   * - loader write group (``write_data``, ``write_addr``, ``write_last``)
+     - 265
+     - 0.0066
+     - 1.75
+   * - loader input register (``input_data`` and its tags)
+     - 77
+     - 0.027
+     - 0.52
+   * - lane frame and fill registers (``frame_data_l``, ``frame_addr_l``, ``fill_addr_l``)
+     - 324
+     - 0.0066
+     - 2.14
+   * - lane Farrow registers (``farrow_data_l``, ``farrow_path_l``)
+     - 140
+     - 0.051
+     - 0.98
+   * - register file (every group but the mailbox state)
+     - 495
+     - below 0.004
+     - 3.3
+   * - gain and history write data in the wrappers (``wdata_q``, ``wr_data_q``)
+     - 384
+     - 0.0066 and 0.05
+     - 2.3
+   * - delay bank write data and capture (``wdata_q``, ``rdata``)
+     - 256
+     - 0.0005 and 0.048
+     - 1.78
+   * - spare flops
+     - 123
+     - 0
+     - 1.08
+
+The busiest groups (the lanes' products, gain read data and history
+samples, duty 0.33 to 0.42) take 13 mW, but a gate on them would open in
+every third cycle and save little.
+
+Measures
+--------
+
+The saving expected for a gated group is its power now less the mean power
+of registers already behind a gate at a similar duty (0.23 uW a register
+below a duty of 0.005, 2.4 uW from 0.005 to 0.02), from the summary of
+``power_1.1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 14 36
+
+   * - row
+     - measure
+     - expected
+     - decision
+   * - P1
+     - Loader: a gate on the input register (enable: a transfer), one on
+       each entry's address and last flag and one on each of its sixteen
+       words (enable: the store into that entry and word), and one on the
+       write group (enable: ``dispatch``).
+     - 7.9 mW
+     - taken
+   * - P2
+     - Lanes: one gate for the four channels' result registers (enable:
+       ``run`` at phase 1).
+     - 8.4 mW
+     - taken
+   * - P3
+     - Lanes: a gate on the frame and fill registers (enable: the lane's
+       ``frame_write`` or ``fill_write`` input) and one on the Farrow
+       registers (enable: the lane's ``farrow_valid`` slot); these loaded
+       every cycle and are read only behind their strobe.
+     - 2.0 mW
+     - taken
+   * - P4
+     - Register file: gates on the command copy, the response word, the
+       configuration registers, the commit fields, the status and limit
+       registers and the counters, each on the condition that selects their
+       load.
+     - 3.2 mW
+     - taken
+   * - P5
+     - Clock tree for the gated design: clusters filled to the fanout limit
+       of eight over a wider span, and a clock slew aim at the registers
+       set in the constraints, so that fewer and larger leaf clusters need
+       fewer buffers and levels.
+     - from the tree stage
+     - see Clock tree below
+   * - P6
+     - Memory wrappers: gates on the write data registers of the gain,
+       history, bank and tracker memories and on the bank capture registers.
+     - 3.3 mW
+     - not taken: these registers sit at the macro pins, whose timing rests
+       on the early macro clock, and a gate's tree would move their clock;
+       P1 to P4 reach the goal without them
+   * - P7
+     - Spare flops behind a gate whose enable a metal fix ties high.
+     - 0.7 mW
+     - not taken: 123 gates beside the groups, or a shared gate with a
+       long enable, and each spare flop would need a second metal change
+       to be used; the integration chapter keeps the spare flop on the
+       free-running clock
+   * - P8
+     - Holding operands on idle cycles (the lanes' products in the eight
+       cycles without a tap, the delay line's fraction pipe).
+     - below 0.5 mW
+     - not taken: the lanes are busy in 256 of 264 cycles
