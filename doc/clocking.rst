@@ -169,19 +169,131 @@ a chain, and no chain ends on the first stage of a synchronizer.
 Clock gates take ``scan_en`` as their test enable, so every gated register
 shifts.
 
+Clock gating
+------------
+
+A register of the core domain that is loaded in few cycles sits behind a
+clock gate (``uacr_clock_gate``, an integrated gate with a latch and a test
+enable), whose enable is the condition that used to select the register's
+load.
+Where the enable is exactly that condition, the register loads on every edge
+of its gated clock and its feedback multiplexer is gone.
+Where one gate serves registers with narrower conditions (the configuration
+registers, each selected by its address, the status and limit registers,
+the two counters, and a lane's fill and frame registers), the gate's enable
+is the union of the conditions and each register keeps its own select.
+A register whose value is used only behind a strobe (an address or a data
+word that travels with a valid bit) takes as its enable the strobe that
+arrives with its input, one stage before the valid bit that travels with the
+register, so it changes only in the cycles in which that valid bit says it
+is used.
+In a lane these are the ``fill_write``, ``frame_write`` and ``farrow_valid``
+inputs, which come from the leave registers of the fill, the loader and the
+Farrow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gate
+     - registers
+     - enable
+   * - loader
+     - ``u_gate_input``
+     - 77: the input word, its entry, position, group and last flag
+     - ``frame_valid & frame_ready`` (a transfer)
+   * - loader
+     - ``gen_entry[e].u_gate``, four
+     - 9 each: the entry's group address and last flag
+     - ``input_store`` and ``input_entry == e``
+   * - loader
+     - ``gen_entry[e].gen_word[p].u_gate``, sixteen
+     - 64 each: one word of one entry
+     - ``input_store``, ``input_entry == e`` and ``input_position == p``
+   * - loader
+     - ``u_gate_dispatch``
+     - 265: the write group towards the lanes
+     - ``dispatch``
+   * - each lane
+     - ``u_gate_frame``
+     - 81: fill address, frame address and frame data
+     - ``fill_write | frame_write`` at the lane's input
+   * - each lane
+     - ``u_gate_farrow``
+     - 35: history slot and Farrow sample
+     - ``farrow_valid`` with the lane's slot, at the lane's input
+   * - each lane
+     - ``u_gate_result``
+     - 328: the four channels' result registers
+     - ``run`` and ``phase == 1``
+   * - register file
+     - ``u_gate_command``
+     - 41: the copied request bundle
+     - the request is taken
+   * - register file
+     - ``u_gate_response``
+     - 32: the response word
+     - the access is done
+   * - register file
+     - ``u_gate_config``
+     - 186: scale, frame length, channel map, path fields
+     - a write, or the reset
+   * - register file
+     - ``u_gate_commit``
+     - 104: the commit fields
+     - a commit write
+   * - register file
+     - ``u_gate_status``
+     - 84: status, delay and rate limits, underrun count
+     - a write, any event, or the reset
+   * - register file
+     - ``u_gate_count``
+     - 48: set and frame counters
+     - a set start or a frame swap, or the reset
+
+Together with the gates that were already there (the Farrow stages, the
+tracker update, the lane accumulators and the combiner pipeline), 72 gates
+cover about 7,300 of the 12,131 registers.
+A gate of registers with a reset value passes the clock while the unit's
+reset is asserted.
+A simulator applies an asynchronous reset only at an edge of the reset or
+of the clock, and a reset that is low from time zero has no edge, so the
+reset values would otherwise never reach these registers in simulation.
+In silicon the reset acts without a clock either way.
+
+The enable is a register output or a few gates behind one, except for the
+loader's input gate, whose enable comes from ``frame_valid`` through the
+port buffer.
+The gate's latch is open while its clock is low and closes at the rising
+edge, so the enable must settle before the gate's clock pin rises, which is
+earlier than at the registers behind the gate by the depth of the tree below
+it.
+Static timing checks each gate's enable against the gate's own clock
+arrival, with the setup of the latch, at the slow corner in both modes.
+No gate is on ``ring_clk``.
+In the shift mode ``scan_en`` is the test enable of every gate, so every
+gated register shifts, and in the capture cycle the gates act as in the
+func mode.
+
+Before the tree is built each gate is moved to the centre of its registers,
+and the tree below it is built from the gate's output, so the tree buffers
+below a closed gate do not switch either.
+
 Clock tree
 ----------
 
 The core clock feeds every register of the core domain and the 13 macros.
 The tree is built with clusters of at most eight sinks (the kit's fanout
 limit), and the macro clock pins are then given the early arrival above.
-Clock gates sit on the Farrow, the tracker update, the lane accumulators and
-the combiner pipeline, whose registers are idle for most of the period.
+Clock gates sit on the registers that are idle for most of the period, as
+the section Clock gating lists.
 
 The macro clock pins are taken off the clock net while the tree is built.
 Each macro then gets a clock buffer in front of its pin edge, fed from the
 net of the tree whose arrival puts the macro pin 0.4 ns ahead of the mean
 arrival at the wrapper's registers.
+Only nets with no clock gate between them and the root are taken, so a macro
+is clocked in every cycle.
 Before the tree is built, each clock gate is moved to the centre of its
 registers, and the root buffer of the tree behind it next to the gate,
 because the gate's weak output cannot drive a long wire.

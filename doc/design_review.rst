@@ -11,6 +11,12 @@ Each row below is a fault that the case showed, the change that followed and
 the test or run that covers it.
 Rows marked "found in the specification" came up while the schedule and the
 mailbox were written down.
+The clock gating of release 1.2 (chapter Clocks, resets and timing, Clock
+gating) changed the clock structure and was reviewed in the same way, given
+only the specification and the plan, with the cases of a late enable, a gate
+in scan shift, a register that must load in the first cycle after a reset, a
+gated register at a macro and a ring reset.
+Its findings are the rows G1 to G4.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +217,42 @@ mailbox were written down.
        request is dropped without a response.
      - chapter Interface, Ring reset; bench run ``commit_reset``, ring part checks the
        bytes that leave ``ring_out`` during and after each reset
+   * - G1
+     - The plan said that every gated register loses its feedback
+       multiplexer. Under a gate shared by registers with narrower
+       conditions, a write of ``SCALE`` would then also load ``FRAME_LEN``
+       and the channel map, a set start would count ``FRAME_COUNT``, and any
+       event would count ``UNDERRUN_COUNT``.
+     - high
+     - Only a register whose condition equals its gate's enable drops its
+       select. The configuration, status, limit and counter registers and a
+       lane's fill and frame registers keep their own select under a shared
+       gate, as the plan now states.
+     - unit bench ``make regfile-bench`` (every register read back after the
+       writes, W1C against events, counter saturation); bench runs
+       ``regmap`` and ``commit_reset``
+   * - G2
+     - The plan chose each macro's clock tap by arrival alone, so a tap behind
+       a clock gate beside a lane's macros would clock the macro only in the
+       gate's cycles and give stale read data.
+     - medium
+     - The flow takes only nets with no gate between them and the root, as it
+       already did; the plan now states it.
+     - sign-off ``gatesim`` (the bench on the routed netlist); the tree
+       stage's log names each macro's clock net
+   * - G3
+     - Read as the strobe of the register's own stage, the enable of a lane's
+       frame registers would pass the edge one cycle late, so the last group
+       of a frame and the last fill word would not be written.
+     - medium
+     - The enable is the strobe that arrives with the register's input
+       (``frame_write``, ``fill_write``, ``farrow_valid`` at the lane's
+       input), as in the RTL; the plan now says so.
+     - bench runs ``frames``, ``loader`` and ``flow``; sign-off ``gatesim``
+   * - G4
+     - ``scan_en`` is held constant in both timed modes, so its paths to the
+       scan flops' selects and the gates' test enables are never timed.
+     - low
+     - None in the design; the integration chapter states how long
+       ``scan_en`` must settle before and after a capture edge.
+     - chapter Integration, Test

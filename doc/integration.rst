@@ -375,6 +375,10 @@ at 25 MHz (40 ns).
 so the reset pins act directly.
 ``scan_out`` is low while ``scan_en`` is low.
 In functional operation ``test_mode`` and ``scan_en`` must be held low.
+``scan_en`` is not timed in either mode, because each holds it constant.
+It must change at least one 40 ns period before a capture edge and stay for
+one period after it, so that the select of every scan flop and the test
+enable of every clock gate have settled.
 
 There are nine chains, from ``scan_in[n]`` to ``scan_out[n]``.
 ``scan_chains.tsv`` gives every flop of each chain by its position, where
