@@ -38,6 +38,9 @@ module uacr_lane
   logic        frame_write_l;
   logic [7:0]  frame_addr_l;
   logic [63:0] frame_data_l;
+  logic        farrow_mine;
+  logic        frame_gclk;
+  logic        farrow_gclk;
 
   logic [15:0] map_set;
   logic [4:0]  set;
@@ -71,6 +74,8 @@ module uacr_lane
   logic signed [40:0] selected_q;
   logic signed [40:0] total_i;
   logic signed [40:0] total_q;
+  logic               result_load;
+  logic               result_gclk;
 
   // local reset release
   uacr_reset_sync u_reset (
@@ -79,6 +84,8 @@ module uacr_lane
     .test_mode (test_mode),
     .rst_n     (rst_n)
   );
+
+  assign farrow_mine = farrow_valid & (farrow_slot[1:0] == LANE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,19 +100,39 @@ module uacr_lane
       phase <= phase_ahead;
       half <= half_ahead;
       fill_l <= fill_write;
-      farrow_valid_l <= farrow_valid & (farrow_slot[1:0] == LANE);
+      farrow_valid_l <= farrow_mine;
       frame_write_l <= frame_write;
     end
   end
 
-  // addresses and data, used only behind the strobes above
   always_ff @(posedge clk) begin
     index <= frame_index;
+  end
+
+  // addresses and data, used only behind the strobes above, so each group is clocked only with its strobe
+  uacr_clock_gate u_gate_frame (
+    .clk         (clk),
+    .enable      (fill_write | frame_write),
+    .test_enable (scan_en),
+    .gclk        (frame_gclk)
+  );
+
+  always_ff @(posedge frame_gclk) begin
     fill_addr_l <= fill_addr;
-    farrow_path_l <= farrow_slot[4:2];
-    farrow_data_l <= farrow_data;
     frame_addr_l <= frame_addr;
     frame_data_l <= frame_data;
+  end
+
+  uacr_clock_gate u_gate_farrow (
+    .clk         (clk),
+    .enable      (farrow_mine),
+    .test_enable (scan_en),
+    .gclk        (farrow_gclk)
+  );
+
+  always_ff @(posedge farrow_gclk) begin
+    farrow_path_l <= farrow_slot[4:2];
+    farrow_data_l <= farrow_data;
   end
 
   // channel map of the set and history slot m mod 32
@@ -249,6 +276,16 @@ module uacr_lane
   assign total_i = selected_i + 41'(sum_i);
   assign total_q = selected_q + 41'(sum_q);
 
+  // result registers, loaded once a set
+  assign result_load = run & (phase == PHASE_RESULT);
+
+  uacr_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gclk        (result_gclk)
+  );
+
   for (genvar c = 0; c < 4; c++) begin : gen_channel
     logic        load;
     logic        mine;
@@ -281,11 +318,9 @@ module uacr_lane
     assign accumulator_q[c] = acc_q;
 
     // result register, leaves the lane at phase 1
-    always_ff @(posedge clk) begin
-      if (run && phase == PHASE_RESULT) begin
-        result_i <= acc_i;
-        result_q <= acc_q;
-      end
+    always_ff @(posedge result_gclk) begin
+      result_i <= acc_i;
+      result_q <= acc_q;
     end
 
     assign result[c] = {result_q, result_i};

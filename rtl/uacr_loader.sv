@@ -6,6 +6,7 @@ module uacr_loader
   input  logic                  clk,
   input  logic                  core_rst_n,
   input  logic                  test_mode,
+  input  logic                  scan_en,
   input  logic                  run,
   input  logic                  run_ahead,
   input  logic [8:0]            phase,
@@ -60,6 +61,9 @@ module uacr_loader
   logic       write_last;
   logic       written_last;
   logic       frame_complete;
+
+  logic       input_gclk;
+  logic       dispatch_gclk;
 
   logic       pending_next;
   logic [2:0] write_ptr_next;
@@ -124,8 +128,15 @@ module uacr_loader
     end
   end
 
-  // input register at the port, then the word goes into its entry
-  always_ff @(posedge clk) begin
+  // input register at the port, clocked only by a transfer
+  uacr_clock_gate u_gate_input (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gclk        (input_gclk)
+  );
+
+  always_ff @(posedge input_gclk) begin
     input_data <= frame_data;
     input_entry <= write_ptr[1:0];
     input_position <= position;
@@ -133,12 +144,35 @@ module uacr_loader
     input_last <= last_word;
   end
 
-  // a dropped word stays in an entry that is never committed
-  always_ff @(posedge clk) begin
-    if (input_store) begin
-      entry_data[input_entry][input_position] <= input_data;
-      entry_addr[input_entry] <= input_group;
-      entry_last[input_entry] <= input_last;
+  // then the word goes into its entry; a dropped word stays in an entry that is never committed
+  for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry
+    logic entry_gclk;
+
+    uacr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (input_store && (input_entry == 2'(e))),
+      .test_enable (scan_en),
+      .gclk        (entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      entry_addr[e] <= input_group;
+      entry_last[e] <= input_last;
+    end
+
+    for (genvar p = 0; p < LANES; p++) begin : gen_word
+      logic word_gclk;
+
+      uacr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (input_store && (input_entry == 2'(e)) && (input_position == 2'(p))),
+        .test_enable (scan_en),
+        .gclk        (word_gclk)
+      );
+
+      always_ff @(posedge word_gclk) begin
+        entry_data[e][p] <= input_data;
+      end
     end
   end
 
@@ -154,12 +188,17 @@ module uacr_loader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dispatch) begin
-      write_addr <= entry_addr[read_ptr[1:0]];
-      write_last <= entry_last[read_ptr[1:0]];
-      write_data <= entry_data[read_ptr[1:0]];
-    end
+  uacr_clock_gate u_gate_dispatch (
+    .clk         (clk),
+    .enable      (dispatch),
+    .test_enable (scan_en),
+    .gclk        (dispatch_gclk)
+  );
+
+  always_ff @(posedge dispatch_gclk) begin
+    write_addr <= entry_addr[read_ptr[1:0]];
+    write_last <= entry_last[read_ptr[1:0]];
+    write_data <= entry_data[read_ptr[1:0]];
   end
 
   // entries written in a window are freed at its end

@@ -2,6 +2,7 @@ module uacr_regfile (
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        mb_req,
   input  logic        mb_write,
   input  logic [7:0]  mb_addr,
@@ -84,6 +85,15 @@ module uacr_regfile (
   logic [31:0]  set_count_q;
   logic [15:0]  frame_count_q;
   logic         first_period_cycle;
+  logic         accept;
+  logic         commit_write;
+  logic         event_any;
+  logic         command_gclk;
+  logic         response_gclk;
+  logic         config_gclk;
+  logic         commit_gclk;
+  logic         status_gclk;
+  logic         count_gclk;
 
   // local reset release
   uacr_reset_sync u_reset (
@@ -171,15 +181,30 @@ module uacr_regfile (
   end
 
   // bundle copy and response word
-  always_ff @(posedge clk) begin
-    if ((serve_state_q == SERVE_IDLE) && request_sync && request_seen_low_q && !core_busy) begin
-      command_write_q <= mb_write;
-      command_addr_q <= mb_addr;
-      command_wdata_q <= mb_wdata;
-    end
-    if (access_done) begin
-      mb_rdata <= command_write_q ? 32'd0 : read_value;
-    end
+  assign accept = (serve_state_q == SERVE_IDLE) && request_sync && request_seen_low_q && !core_busy;
+
+  uacr_clock_gate u_gate_command (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (command_gclk)
+  );
+
+  always_ff @(posedge command_gclk) begin
+    command_write_q <= mb_write;
+    command_addr_q <= mb_addr;
+    command_wdata_q <= mb_wdata;
+  end
+
+  uacr_clock_gate u_gate_response (
+    .clk         (clk),
+    .enable      (access_done),
+    .test_enable (scan_en),
+    .gclk        (response_gclk)
+  );
+
+  always_ff @(posedge response_gclk) begin
+    mb_rdata <= command_write_q ? 32'd0 : read_value;
   end
 
   // read multiplexer
@@ -205,8 +230,17 @@ module uacr_regfile (
     endcase
   end
 
-  // configuration registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Configuration registers, clocked by writes only. The gates of registers with a reset value also pass the
+  // clock in reset, because a simulator applies an asynchronous reset only on its edge or a clock edge, and a
+  // reset that is low from time zero has no edge.
+  uacr_clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (write_strobe | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (config_gclk)
+  );
+
+  always_ff @(posedge config_gclk or negedge rst_n) begin
     if (!rst_n) begin
       scale_q <= 5'd15;
       channel_map_lo_q <= 32'he4e4_e4e4;
@@ -215,7 +249,7 @@ module uacr_regfile (
       path_delay_q <= 32'h0040_0000;
       path_rate_q <= 32'h4000_0000;
       path_step_q <= 32'd0;
-    end else if (write_strobe) begin
+    end else begin
       case (command_addr_q)
         ADDR_SCALE: scale_q <= command_wdata_q[4:0];
         ADDR_CHANNEL_MAP_LO: channel_map_lo_q <= command_wdata_q;
@@ -233,7 +267,7 @@ module uacr_regfile (
   assign cfg_frame_len_next = (write_strobe && (command_addr_q == ADDR_FRAME_LEN)) ? command_wdata_q[15:0]
                                                                                     : frame_len_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_gclk or negedge rst_n) begin
     if (!rst_n) begin
       frame_len_q <= 16'd480;
     end else begin
@@ -248,32 +282,47 @@ module uacr_regfile (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_armed <= 1'b0;
-    end else if (write_strobe && (command_addr_q == ADDR_PATH_COMMIT) && (command_wdata_q[2:0] != 3'd0)) begin
+    end else if (commit_write) begin
       commit_armed <= 1'b1;
     end else if (commit_applied) begin
       commit_armed <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_strobe && (command_addr_q == ADDR_PATH_COMMIT) && (command_wdata_q[2:0] != 3'd0)) begin
-      commit_fields <= command_wdata_q[2:0];
-      commit_path <= path_sel_q;
-      commit_delay <= path_delay_q;
-      commit_rate <= path_rate_q;
-      commit_step <= path_step_q;
-    end
+  assign commit_write = write_strobe && (command_addr_q == ADDR_PATH_COMMIT) && (command_wdata_q[2:0] != 3'd0);
+
+  uacr_clock_gate u_gate_commit (
+    .clk         (clk),
+    .enable      (commit_write),
+    .test_enable (scan_en),
+    .gclk        (commit_gclk)
+  );
+
+  always_ff @(posedge commit_gclk) begin
+    commit_fields <= command_wdata_q[2:0];
+    commit_path <= path_sel_q;
+    commit_delay <= path_delay_q;
+    commit_rate <= path_rate_q;
+    commit_step <= path_step_q;
   end
 
-  // status, limits and counters, where an event in the cycle of a clearing write wins
-  always_ff @(posedge clk or negedge rst_n) begin
+  // status and limits, where an event in the cycle of a clearing write wins
+  assign event_any = ev_tx_underrun | ev_frame_short | ev_frame_long | ev_frame_late | (|ev_delay_limit) |
+                     (|ev_rate_limit);
+
+  uacr_clock_gate u_gate_status (
+    .clk         (clk),
+    .enable      (write_strobe | event_any | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (status_gclk)
+  );
+
+  always_ff @(posedge status_gclk or negedge rst_n) begin
     if (!rst_n) begin
       status_q <= 4'd0;
       delay_limit_q <= 32'd0;
       rate_limit_q <= 32'd0;
       underrun_count_q <= 16'd0;
-      set_count_q <= 32'd0;
-      frame_count_q <= 16'd0;
     end else begin
       if (write_strobe && (command_addr_q == ADDR_STATUS)) begin
         status_q <= (status_q & ~command_wdata_q[3:0]) | {ev_frame_late, ev_frame_long, ev_frame_short, ev_tx_underrun};
@@ -298,7 +347,22 @@ module uacr_regfile (
       end else if (ev_tx_underrun && (underrun_count_q != 16'hffff)) begin
         underrun_count_q <= underrun_count_q + 16'd1;
       end
+    end
+  end
 
+  // counters
+  uacr_clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (ev_set_start | ev_frame_swap | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (count_gclk)
+  );
+
+  always_ff @(posedge count_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_count_q <= 32'd0;
+      frame_count_q <= 16'd0;
+    end else begin
       // the pulse of period 0 is not counted, so that period m reads m
       if (ev_set_start && !first_period_cycle) begin
         set_count_q <= set_count_q + 32'd1;

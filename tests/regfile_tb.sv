@@ -13,6 +13,12 @@ module uacr_regfile_tb #(
   localparam logic [7:0] ADDR_UNDERRUN_COUNT = 8'h11;
   localparam logic [7:0] ADDR_DELAY_LIMIT = 8'h12;
   localparam logic [7:0] ADDR_RATE_LIMIT = 8'h13;
+  localparam logic [7:0] ADDR_SET_COUNT = 8'h14;
+  localparam logic [7:0] ADDR_FRAME_COUNT = 8'h15;
+  localparam int WRITABLE = 8;
+  localparam logic [7:0] WRITABLE_ADDR [WRITABLE] = '{8'h01, 8'h02, 8'h03, 8'h04, 8'h08, 8'h09, 8'h0a, 8'h0b};
+  localparam logic [31:0] WRITABLE_MASK [WRITABLE] = '{32'h0000_001f, 32'h0000_ffff, 32'hffff_ffff, 32'hffff_ffff,
+                                                        32'h0000_001f, 32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff};
   localparam int COUNT_MAX = 65535;
   localparam int HANDSHAKE_LIMIT = 64;
   localparam int SWEPT_PATH = 19;
@@ -39,6 +45,8 @@ module uacr_regfile_tb #(
   logic        ev_frame_late = 0;
   logic [31:0] ev_delay_limit = '0;
   logic [31:0] ev_rate_limit = '0;
+  logic        ev_set_start = 0;
+  logic        ev_frame_swap = 0;
   wire         mb_ack;
   wire  [31:0] mb_rdata;
   wire         core_busy;
@@ -56,6 +64,7 @@ module uacr_regfile_tb #(
     .clk                (clk),
     .core_rst_n         (core_rst_n),
     .test_mode          (1'b0),
+    .scan_en            (1'b0),
     .mb_req             (mb_req),
     .mb_write           (mb_write),
     .mb_addr            (mb_addr),
@@ -80,8 +89,8 @@ module uacr_regfile_tb #(
     .ev_frame_late      (ev_frame_late),
     .ev_delay_limit     (ev_delay_limit),
     .ev_rate_limit      (ev_rate_limit),
-    .ev_set_start       (1'b0),
-    .ev_frame_swap      (1'b0)
+    .ev_set_start       (ev_set_start),
+    .ev_frame_swap      (ev_frame_swap)
   );
 
   always #(HALF_PERIOD) clk = ~clk;
@@ -361,6 +370,49 @@ module uacr_regfile_tb #(
     if (same_cycle_hits == 0) fail($sformatf("%s: no event met its clearing write in the same cycle", name));
   endtask
 
+  // Registers that share a clock gate keep their own select: a write changes only its own register, and an
+  // event or a counter step leaves the others alone.
+  task automatic keep_others();
+    logic [31:0] wanted [WRITABLE];
+    for (int read = 0; read < WRITABLE; read++) begin
+      read_register(WRITABLE_ADDR[read], wanted[read]);
+    end
+    for (int written = 0; written < WRITABLE; written++) begin
+      wanted[written] = (32'h9e37_79b9 * (written + 3)) & WRITABLE_MASK[written];
+      write_register(WRITABLE_ADDR[written], wanted[written]);
+      for (int read = 0; read < WRITABLE; read++) begin
+        check_register($sformatf("0x%02h after a write of 0x%02h", WRITABLE_ADDR[read], WRITABLE_ADDR[written]),
+                       WRITABLE_ADDR[read], wanted[read]);
+      end
+    end
+  endtask
+
+  task automatic pulse(ref logic strobe, input int count);
+    repeat (count) begin
+      strobe = 1'b1;
+      step();
+      strobe = 1'b0;
+      step();
+    end
+  endtask
+
+  task automatic separate_events();
+    clear_all();
+    pulse(ev_set_start, 5);
+    check_register("SET_COUNT after 5 set starts", ADDR_SET_COUNT, 32'd5);
+    check_register("FRAME_COUNT after 5 set starts", ADDR_FRAME_COUNT, 32'd0);
+    pulse(ev_frame_swap, 3);
+    check_register("SET_COUNT after 3 frame swaps", ADDR_SET_COUNT, 32'd5);
+    check_register("FRAME_COUNT after 3 frame swaps", ADDR_FRAME_COUNT, 32'd3);
+    pulse(ev_frame_late, 2);
+    check_register("STATUS after frame-late events", ADDR_STATUS, 32'h0000_0008);
+    check_register("UNDERRUN_COUNT after frame-late events", ADDR_UNDERRUN_COUNT, 32'd0);
+    check_register("DELAY_LIMIT after frame-late events", ADDR_DELAY_LIMIT, 32'd0);
+    write_register(ADDR_SCALE, 32'h0000_000f);
+    check_register("STATUS after a write of SCALE", ADDR_STATUS, 32'h0000_0008);
+    clear_all();
+  endtask
+
   // saturation of the underrun counter
   task automatic underrun_events(input int count);
     repeat (count) begin
@@ -439,6 +491,9 @@ module uacr_regfile_tb #(
     ack_lag = scale_lag;
     $display("write strobe %0d cycles after the request, acknowledge seen %0d cycles after the strobe",
              write_latency, ack_lag);
+
+    keep_others();
+    separate_events();
 
     saturate();
 
