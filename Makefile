@@ -288,6 +288,21 @@ $(DAC_DIR)/%.tsv: $(PNR_DIR)/$(FINAL_STAGE).def flow/dac_report.tcl flow/setting
 	@$(FLOW_ENV) DAC_DIR=$(DAC_DIR) DAC_CORNER=$* DAC_STAGE=$(FINAL_STAGE) $(call pnr_run,flow/dac_report.tcl) \
 	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
+# each clock gate at the slow corner: its registers and tree, its place against theirs, its clock arrival against
+# theirs, and the setup slack of its enable
+GATES_DIR := build/uacr/gates
+
+.PHONY: gate-report
+
+gate-report: $(GATES_DIR)/gates.tsv
+
+$(GATES_DIR)/gates.tsv: $(PNR_DIR)/$(FINAL_STAGE).def flow/gate_report.tcl flow/clock_arrival.tcl flow/settings.tcl $(SDC_FUNC)
+	@mkdir -p $(@D)
+	@$(FLOW_ENV) GATE_TABLE=$@.partial GATE_STAGE=$(FINAL_STAGE) $(call pnr_run,flow/gate_report.tcl) > $(@D)/gates.log 2>&1 \
+	  || { tail -20 $(@D)/gates.log; exit 1; }
+	@mv -f $@.partial $@
+	@grep -h '^gates:' $(@D)/gates.log
+
 # insertion delay and skew of the core clock, and the macros' early clock
 clock-report: $(PNR_DIR)/$(FINAL_STAGE).def
 	python3 scripts/clock_report.py $(PNR_DIR)/$(FINAL_STAGE).log --stage $(FINAL_STAGE)
