@@ -2,6 +2,9 @@
 create_clock -name clk -period 7.891 [get_ports clk]
 set_clock_uncertainty -setup 0.24 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
+# Clock edges at the registers may be twice as slow as the kit's own pace, so that a leaf buffer drives a full
+# cluster of eight over a wider span and the tree needs fewer buffers.
+set_max_transition 0.25 -clock_path [get_clocks clk]
 
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 1.0 [get_clocks ring_clk]

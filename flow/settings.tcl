@@ -166,11 +166,14 @@ set scan_out_gate sg13g2_and2_1
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set channel_adjustment 0.10
 
-# clock tree: clusters of at most eight sinks (the kit's fanout limit), and the
-# macro clock pins on a tree net this far ahead of the registers around them
+# Clock tree: clusters of at most eight sinks (the kit's fanout limit). The
+# registers behind one gate are sparse (a lane's 328 result registers spread
+# over its 0.55 mm2), and eight of them lie within about 130 um, so clusters
+# may span 150 um. Light leaves take the smallest buffer. The macro clock pins
+# go on a tree net this far ahead of the registers around them.
 set cts_cluster_size     8
-set cts_cluster_diameter 60
-set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_diameter 150
+set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer      sg13g2_buf_16
 set macro_clock_lead     0.40
 set macro_clock_reach    500.0

@@ -188,3 +188,83 @@ below a duty of 0.005, 2.4 uW from 0.005 to 0.02), from the summary of
        cycles without a tap, the delay line's fraction pipe).
      - below 0.5 mW
      - not taken: the lanes are busy in 256 of 264 cycles
+
+Clock tree (P5)
+---------------
+
+The gated design first took the tree settings of release 1.1: clusters of
+at most eight sinks within 60 um, buffers of drive 4 to 16, and the
+library's clock slew at the registers (leaves aimed at 84 ps).
+The tree then grew to 3,419 buffers in twelve levels, against 2,755 in
+release 1.1, because the registers behind one gate are sparse: the gate
+report showed each lane accumulator gate driving 82 registers over a span
+of 500 to 870 um through 32 to 39 buffers.
+A cluster within 60 um found three sinks of its group on average, and the
+84 ps aim kept every leaf short.
+Each step below was built from the same netlist through the whole flow,
+and its power comes from the sign-off's power check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - buffers (leaves)
+     - levels
+     - insertion at the tree stage
+     - insertion, routed
+     - setup, hold
+     - tree mW
+     - power mW
+   * - A: 60 um, drive 4 to 16, 84 ps aim
+     - 3,419 (2,800)
+     - 12
+     - 1.99 to 2.11 ns
+     - 1.95 to 2.30 ns
+     - +0.130, +0.091 ns
+     - 14.32
+     - 113.23
+   * - B: clusters within 100 um
+     - 2,591 (2,077)
+     - 13
+     - 1.88 to 2.01 ns
+     - 1.85 to 2.16 ns
+     - +0.090, +0.084 ns
+     - 13.33
+     - 112.15
+   * - C: B and 0.25 ns clock slew limit (167 ps aim)
+     - 2,550 (2,071)
+     - 10
+     - 1.83 to 1.96 ns
+     - 1.78 to 2.08 ns
+     - +0.098, +0.063 ns
+     - 12.54
+     - 111.68
+   * - D: C and drive 2 for light leaves
+     - 2,599 (2,136)
+     - 10
+     - 1.83 to 1.97 ns
+     - 1.80 to 2.18 ns
+     - +0.051, +0.091 ns
+     - 10.54
+     - 109.16
+   * - E: D with clusters within 150 um
+     - 2,488 (1,998)
+     - 11
+     - 1.81 to 1.91 ns
+     - 1.70 to 1.97 ns
+     - +0.086, +0.084 ns
+     - 10.41
+     - 109.02
+
+The wider span fills the clusters of a gated group (eight of a lane's 328
+result registers lie within about 130 um), and the slower edge lets one
+leaf drive them.
+In E, 2,009 of the tree buffers are of drive 2 and take 3.2 uW on average,
+against 4.3 uW for the 2,031 drive-4 buffers of C, and most of the 2.0 mW
+that the tree lost from C to D is this.
+E is kept: the constraints set the 0.25 ns limit on the clock path, which
+the sign-off's electrical check also holds the layout to, and the flow's
+settings give the 150 um span and the buffer list.
+The insertion delay stays about 0.1 ns above release 1.1's (1.57 to 1.83
+ns), because a gated branch carries the gate's own 0.3 ns and the tree
+balances the other branches to it.
