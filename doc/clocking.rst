@@ -288,6 +288,19 @@ limit), and the macro clock pins are then given the early arrival above.
 Clock gates sit on the registers that are idle for most of the period, as
 the section Clock gating lists.
 
+The registers behind one gate are sparse.
+A lane's 328 result registers spread over the lane's 0.55 mm2, so eight of
+them lie within about 130 um, and a cluster may span 150 um.
+A leaf that drives eight pins over that span needs a slower edge than the
+kit's own pace of about 84 ps, so the constraints allow 0.25 ns of
+transition on the clock path and the tree aims at 167 ps.
+The tree takes buffers of drive 2 to 16, and each is sized by its load, so
+a light leaf gets the drive-2 buffer.
+With clusters within 60 um, edges at the kit's pace and drive 4 at least,
+the gated design needed 3,419 tree buffers; with these settings it needs
+2,488 when built, and the routed clock reaches the registers 1.70 to 1.97 ns after the
+port (runs, Power recovery, Clock tree).
+
 The macro clock pins are taken off the clock net while the tree is built.
 Each macro then gets a clock buffer in front of its pin edge, fed from the
 net of the tree whose arrival puts the macro pin 0.4 ns ahead of the mean

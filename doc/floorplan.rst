@@ -227,56 +227,61 @@ because the legalizer moved some groups by up to 185 um from their points.
      - for reach, after legalization
      - groups
    * - front end
-     - 35.0%
-     - 29
-     - 10
-     - 9
-     - 48
-   * - lane 0
-     - 13.3%
-     - 11
-     - 1
-     - 1
-     - 13
-   * - lane 1
-     - 13.3%
-     - 11
-     - 1
+     - 34.3%
+     - 27
+     - 24
      - 4
+     - 55
+   * - lane 0
+     - 13.4%
+     - 11
+     - 3
+     - 1
+     - 15
+   * - lane 1
+     - 13.4%
+     - 11
+     - 2
+     - 3
      - 16
    * - lane 2
-     - 13.3%
+     - 13.4%
      - 11
      - 2
-     - 2
-     - 15
+     - 0
+     - 13
    * - lane 3
-     - 13.3%
+     - 13.4%
      - 11
-     - 4
+     - 5
      - 3
-     - 18
+     - 19
    * - combiner, southeast
-     - 5.9%
+     - 6.1%
      - 5
      - 0
      - 1
      - 6
    * - combiner, northwest
-     - 5.8%
+     - 6.0%
      - 5
-     - 2
      - 0
-     - 7
+     - 1
+     - 6
    * - total
      -
-     - 83
-     - 20
-     - 20
-     - 123
+     - 81
+     - 36
+     - 13
+     - 130
 
-The 123 groups hold 1,845 cells and 22,540 um2, 1.35% of the standard-cell
-area, which the reach sets more than the base count.
+The 130 groups of the release 1.2 layout hold 1,950 cells and 23,823 um2,
+1.48% of the standard-cell area, which the reach sets more than the base
+count.
+Every register lies within 138.2 um of a complete group (median 67.6 um).
+Release 1.1 had 123 groups (83 base, 40 for reach); the clock gates of
+release 1.2 took cell area out of the regions, so the base count fell, and
+the placement that followed needed more groups for reach.
 The front end needs the most groups for reach, because its registers are
 spread from the west ports to the ring node at the south edge and around the
 bank cluster.
@@ -321,38 +326,40 @@ out.
      - decap area (um2)
      - share of the free row area
    * - front end
-     - 19,286
-     - 217,449
-     - 86.1%
+     - 21,541
+     - 246,388
+     - 87.7%
    * - lane 0
-     - 6,591
-     - 73,407
-     - 84.8%
+     - 7,203
+     - 80,842
+     - 85.6%
    * - lane 1
-     - 6,726
-     - 74,757
-     - 85.0%
+     - 7,377
+     - 83,221
+     - 86.2%
    * - lane 2
-     - 5,831
-     - 64,272
-     - 83.5%
+     - 6,483
+     - 72,161
+     - 84.3%
    * - lane 3
-     - 12,733
-     - 146,854
-     - 89.8%
+     - 13,179
+     - 152,475
+     - 90.1%
    * - combiner, southeast
-     - 4,953
-     - 57,121
-     - 89.3%
+     - 5,058
+     - 58,378
+     - 89.2%
    * - combiner, northwest
-     - 4,762
-     - 54,183
+     - 4,811
+     - 55,562
      - 87.8%
    * - total
-     - 60,882
-     - 688,042
-     - 86.7%
+     - 65,652
+     - 749,028
+     - 87.5%
 
 The rest of the free row area is in gaps narrower than a decap cell.
-Of the 61,075 decap cells placed before routing, the ECO stage put back
-60,882 and left 193 sites to its new and resized cells.
+Of the 66,061 decap cells placed before routing, the ECO stage put back
+65,652 and left 409 sites to its new and resized cells.
+The figures are those of the release 1.2 layout; release 1.1 had 60,882
+decap cells in 86.7% of the free row area.

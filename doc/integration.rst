@@ -417,7 +417,7 @@ Metal1 to Metal5 and Via1 to Via4.
 Everything up to the contacts stays, and so do TopVia1 and TopMetal1, which
 hold the power grid and the block's supply pins.
 TopMetal2 belongs to the chip.
-The rows hold 123 groups of spare cells for such a fix (chapter Floorplan,
+The rows hold 130 groups of spare cells for such a fix (chapter Floorplan,
 section Spare cells), every register within 150 um of a complete group.
 
 The spares are found by name in the routed database, for example
@@ -435,8 +435,12 @@ a tie net of its own group (``spare_g<group>_low_<n>`` or
 A fix takes the group nearest the logic that it changes, moves the inputs
 that it uses from the tie nets to the design's nets, connects the outputs,
 and routes again only the nets that it touched.
-A spare flop is already on the ``clk`` tree, and its SCD and SCE pins let the
-fix splice it into the nearest scan chain.
+A spare flop is already on the free-running ``clk`` tree, and its SCD and SCE
+pins let the fix splice it into the nearest scan chain.
+It stays off the clock gates of release 1.2.
+Behind a gate whose enable a metal fix ties high, the 130 spare flops would
+save about 0.7 mW, but each would then need two changes before use, and a
+register that the fix adds to a gated group would still need its own gate.
 
 Such a change is an ECO on the release's routed database, with its own
 sign-off configuration that includes the same limits and has a ``[frozen]``

@@ -179,7 +179,7 @@ below a duty of 0.005, 2.4 uW from 0.005 to 0.02), from the summary of
    * - P7
      - Spare flops behind a gate whose enable a metal fix ties high.
      - 0.7 mW
-     - not taken: 123 gates beside the groups, or a shared gate with a
+     - not taken: a gate in each of the 130 groups, or a shared gate with a
        long enable, and each spare flop would need a second metal change
        to be used; the integration chapter keeps the spare flop on the
        free-running clock
