@@ -159,7 +159,15 @@ def move_flop(args):
 def reconnect(args):
     chains = read_chains(args.chains)
     text = read(args.netlist)
-    instance = unescaped(chains[args.chain][args.position][2])
+    if args.instance:
+        names = [unescaped(flop[2]) for chain in chains.values() for flop in chain]
+        if args.instance not in names:
+            sys.exit(f"{args.instance} is in no chain of {args.chains}")
+        instance = args.instance
+    elif args.chain is not None and args.position is not None:
+        instance = unescaped(chains[args.chain][args.position][2])
+    else:
+        sys.exit("reconnect needs --instance, or --chain and --position")
     text, old = replace_pin(text, statements(text), instance, args.pin, args.net)
     write(args.output, text)
     print(f"{instance}: pin {args.pin} moved from {old} to {args.net}")
@@ -242,8 +250,9 @@ def main():
     command.add_argument("chains")
     command.add_argument("netlist")
     command.add_argument("output")
-    command.add_argument("--chain", type=int, required=True)
-    command.add_argument("--position", type=int, required=True)
+    command.add_argument("--chain", type=int)
+    command.add_argument("--position", type=int)
+    command.add_argument("--instance", help="the flop by name, in place of its chain and position")
     command.add_argument("--pin", required=True)
     command.add_argument("--net", required=True)
     command.set_defaults(run=reconnect)
