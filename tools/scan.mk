@@ -98,7 +98,9 @@ scan-faults: $(SCAN_DIR)/sim/scan.log $(PLACED_EQ_DIR)/pass
 	$(call scan_expect_fail,scan_out_ungated,^SCAN FAIL,$(call scan_fault_sim,$(SCAN_FAULT_DIR)/ungated.v))
 	@cp $(PLACED_EQ_DIR)/in/ref.v $(PLACED_EQ_DIR)/in/ref.v.boxes $(SCAN_FAULT_DIR)/eq/in/
 	@cp -r $(PLACED_EQ_DIR)/in/stages $(SCAN_FAULT_DIR)/eq/in/stages
+	@# tx_ready drives a port, so its scan enable held high shows there at once and the proof decides it; a flop
+	@# taken by chain position moves with every layout, and one deep in the lanes left the proof undecided
 	@python3 scripts/scan_chains.py reconnect $(SCAN_CHAINS) $(PLACED_EQ_DIR)/in/$(TOP).v $(SCAN_FAULT_DIR)/eq/in/$(TOP).v \
-	  --chain 0 --position 500 --pin SCE --net "1'b1"
+	  --instance 'u_writer.tx_ready$$_DFF_PP0_' --pin SCE --net "1'b1"
 	$(call scan_expect_fail,equiv_scan_enable_stuck,NOT-EQUIVALENT (exit 1),$(call placed_eq_run,$$(realpath $(SCAN_FAULT_DIR)/eq)))
 	@echo "every scan fault caught"
