@@ -166,9 +166,9 @@ The package step makes them again from the routed DEF and fails if they
 differ from the committed file.
 The block's own share of the static IR drop is 3% of the supply on each
 rail, counted from ideal supplies at the feed points.
-The sign-off run measured 0.270% (3.24 mV) on VDD and 0.180% (2.16 mV) on
-VSS (``ir`` check of ``report.json``), with 134.3 mW on the sustained
-workload at the typical corner (``power`` check), which is about 112 mA at
+The sign-off run measured 0.187% (2.24 mV) on VDD and 0.226% (2.71 mV) on
+VSS (``ir`` check of ``report.json``), with 109.0 mW on the sustained
+workload at the typical corner (``power`` check), which is about 91 mA at
 1.2 V.
 The chip's grid must bring every feed point within the chip's own drop budget
 and carry that current, and its TopMetal2 straps over the block must keep
@@ -195,29 +195,29 @@ check of ``report.json``), from which the port budgets count.
      - ``ring_clk``, earliest to latest
      - ``ring_clk``, mean at the registers
    * - slow
-     - 1.188 to 1.719 ns
-     - 0.531 ns
-     - 1.707 ns
-     - 0.569 to 0.576 ns
-     - 0.628 ns
+     - 1.299 to 1.834 ns
+     - 0.535 ns
+     - 1.837 ns
+     - 0.411 to 0.422 ns
+     - 0.471 ns
    * - typical
-     - 0.745 to 1.110 ns
-     - 0.365 ns
-     - 1.119 ns
-     - 0.361 to 0.365 ns
-     - 0.413 ns
+     - 0.839 to 1.148 ns
+     - 0.309 ns
+     - 1.196 ns
+     - 0.259 to 0.264 ns
+     - 0.302 ns
    * - fast
-     - 0.502 to 0.761 ns
-     - 0.259 ns
-     - 0.782 ns
-     - 0.245 to 0.249 ns
-     - 0.290 ns
+     - 0.567 to 0.771 ns
+     - 0.204 ns
+     - 0.827 ns
+     - 0.174 to 0.177 ns
+     - 0.207 ns
 
 The earliest ``clk`` sinks are the SRAM clock pins, which lead the registers
-around them on purpose, by 0.408 to 0.447 ns (``make clock-report`` on the
+around them on purpose, by 0.351 to 0.448 ns (``make clock-report`` on the
 routed layout).
-The registers alone see ``clk`` at 1.574 to 1.832 ns at the slow corner, a
-skew of 0.258 ns (the same report, from the routed layout's stage log, late
+The registers alone see ``clk`` at 1.699 to 1.971 ns at the slow corner, a
+skew of 0.272 ns (the same report, from the routed layout's stage log, late
 arrival with the constraints' 5% derate and the port driver).
 
 The chip's clock tree must deliver ``clk`` to the block's pin earlier than to
@@ -304,11 +304,11 @@ Liberty views, read with the static timing analyzer with ``clk`` driven by an
    * - corner
      - ``dac_data`` and ``dac_strobe``
    * - slow
-     - 2.132 to 2.444 ns
+     - 2.517 to 2.894 ns
    * - typical
-     - 1.370 to 1.545 ns
+     - 1.572 to 1.782 ns
    * - fast
-     - 0.926 to 1.034 ns
+     - 1.042 to 1.159 ns
 
 These figures include the block's clock insertion delay.
 
@@ -477,7 +477,7 @@ What the sign-off did not check
        on the scan shift simulation, and its clock-domain crossings were not
        searched
    * - proof of the RTL
-     - 1,688 of 39,802 compare points of the routed netlist against the RTL, in
+     - 1,697 of 39,802 compare points of the routed netlist against the RTL, in
        the lanes' gain interpolation, rest on 20,000 random cycles instead
        of a proof
    * - surviving mutants

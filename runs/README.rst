@@ -218,3 +218,54 @@ fix.
      - 0
      -
      - ``ci.rst``
+   * - clock gates on the loader, the lanes and the register file (power
+       rows P1 to P4), tree settings of release 1.1 (tree A)
+     - 910c4a7
+     - ECO; power check 113.23 mW
+     - +0.130 (flow)
+     - 0
+     - +0.091 (fast)
+     -
+     - 0
+     - 1.64
+     - ``power.rst``
+   * - tree B: clusters within 100 um
+     - 910c4a7
+     - ECO; power check 112.15 mW
+     - +0.090 (flow)
+     - 0
+     - +0.084 (fast)
+     - 330 tracks on 278 edges, reserve only
+     - 0
+     - 1.62
+     - ``power.rst``
+   * - tree C: B and a 0.25 ns clock slew limit
+     - 910c4a7
+     - ECO; power check 111.68 mW
+     - +0.098 (flow)
+     - 0
+     - +0.063 (fast)
+     - 433 tracks on 359 edges, reserve only
+     - 0
+     - 1.63
+     - ``power.rst``
+   * - tree D: C and drive-2 buffers
+     - 910c4a7
+     - ECO; power check 109.16 mW
+     - +0.051 (flow)
+     - 0
+     - +0.091 (fast)
+     - 327 tracks on 283 edges, reserve only
+     - 0
+     - 1.61
+     - ``power.rst``
+   * - tree E: D with clusters within 150 um, kept
+     - 910c4a7
+     - ECO; power check 109.02 mW
+     - +0.086 (flow)
+     - 0
+     - +0.084 (fast)
+     - 319 tracks on 266 edges, reserve only
+     - 0
+     - 1.61
+     - ``power.rst``

@@ -268,3 +268,127 @@ settings give the 150 um span and the buffer list.
 The insertion delay stays about 0.1 ns above release 1.1's (1.57 to 1.83
 ns), because a gated branch carries the gate's own 0.3 ns and the tree
 balances the other branches to it.
+
+Result
+------
+
+The whole sign-off of the release 1.2 layout (``signoff run
+signoff/uacr.toml --record`` at 8 threads, 54 minutes, commit 0c744aa's
+design and flow) gave SIGNOFF PASS with 30 checks passed and 109.02 mW on
+the workload, 25.23 mW (18.8%) below release 1.1 and 14.98 mW below the goal
+of 124.0 mW.
+Its breakdown is in ``power_1.2.rst``.
+The macros draw what they did, and the saving is in the registers (15.39 mW)
+and the clock tree (9.39 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.1 (mW)
+     - release 1.2 (mW)
+   * - loader
+     - 6.16
+     - 0.51
+   * - register file
+     - 2.46
+     - 0.07
+   * - lanes' accumulators and results (four lanes)
+     - 9.85
+     - 4.49
+   * - lanes' frame, fill and Farrow registers and the rest (four lanes)
+     - 4.14
+     - 2.15
+   * - lanes' multipliers (four lanes)
+     - 28.28
+     - 27.80
+   * - lanes' gain and history wrappers (four lanes)
+     - 6.23
+     - 6.19
+   * - Farrow, tracker, delay line, writer
+     - 6.73
+     - 6.66
+   * - combiners, ring node, sequencer, fill, reset synchronizers
+     - 1.71
+     - 1.71
+   * - clock tree of ``clk``
+     - 19.70
+     - 10.28
+   * - clock tree of ``ring_clk``
+     - 0.10
+     - 0.13
+   * - clock gates
+     - 0.09
+     - 0.17
+   * - spare groups
+     - 0.67
+     - 0.70
+   * - decap and fill
+     - 0.04
+     - 0.05
+   * - macros (gain, history, delay banks, tracker)
+     - 48.11
+     - 48.11
+   * - total
+     - 134.25
+     - 109.02
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - power, internal, switching, leakage
+     - 134.25, 108.27, 25.92, 0.066 mW
+     - 109.02, 87.63, 21.32, 0.069 mW
+   * - registers, clock tree buffers, clock gates, macros, other logic
+     - 48.07, 19.80, 0.09, 48.11, 18.15 mW
+     - 32.68, 10.41, 0.17, 48.11, 17.60 mW
+   * - registers behind a clock gate
+     - 4,203 of 12,254 (34.3%)
+     - 7,876 of 12,261 (64.2%)
+   * - clock gates
+     - 32
+     - 72
+   * - clock tree buffers (both clocks)
+     - 2,755
+     - 2,531
+   * - ``clk`` at the registers, routed, slow corner
+     - 1.57 to 1.83 ns
+     - 1.70 to 1.97 ns
+   * - setup slack, sign-off
+     - +0.131 ns
+     - +0.141 ns
+   * - hold slack, sign-off
+     - +0.086 ns
+     - +0.083 ns
+   * - static IR drop, VDD and VSS
+     - 0.270% and 0.180%
+     - 0.187% and 0.226%
+   * - utilization on the L
+     - 69.9%
+     - 68.5%
+   * - instances, with decap and fill
+     - 209,641
+     - 208,088
+   * - cells that the sign-off counts as placed
+     - 109,335
+     - 102,898
+   * - global route over the router's reserve
+     - 485 tracks on 389 edges
+     - 319 tracks on 266 edges
+   * - DRC markers, router violations
+     - 0, 0
+     - 0, 0
+   * - ``make ci``
+     - 3,202 s (last CI run of release 1.1)
+     - see ``ci.rst``
+
+The register counts include the spare flops, 123 in release 1.1 and 130 in
+release 1.2.
+The VSS drop rose, with its worst point now at a tree buffer of the front
+end, and stays below a tenth of its limit of 3%.
+Synthesis gives 84,665 cells in place of 91,031, because a register behind
+its own gate needs no feedback multiplexer, and the routed cell area fell by
+62,506 um2 (3.7%), with the routing demand.
