@@ -269,3 +269,13 @@ fix.
      - 0
      - 1.61
      - ``power.rst``
+   * - release 1.2 layout, whole sign-off with ``--record``, 8 threads
+     - 910c4a7
+     - sign-off, PASS (30 checks, faults applicable); power 109.02 mW
+     - +0.086 (flow), +0.141 (sign-off)
+     - 0
+     - +0.084 (flow), +0.083 (sign-off)
+     - 319 tracks on 266 edges, reserve only
+     - 0
+     - 1.61
+     - ``power.rst``
