@@ -6,6 +6,162 @@ Each release of ``uacr`` is a signed-off layout of the block on IHP SG13G2 at
 by set, and the package that chip integration receives from it
 (``make handoff``, chapter Integration).
 
+Release 1.2
+-----------
+
+Release 1.2 is the block of release 1.1 with its power on the sustained
+workload taken down from 134.25 mW to 109.02 mW, below the goal of 124.0
+mW, on the same outline, pins, spare reach and decap cells.
+Nothing seen at a port changed: every output set, the 264-cycle rate and the
+latency are those of release 1.1, and the sky130 reference netlist,
+synthesized from the same RTL, matches the routed IHP netlist set for set.
+Release 1.1 is what commit 0050c44 rebuilds.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - reason and result
+   * - clock gates on the loader, the lanes and the register file (RTL,
+       commit 910c4a7)
+     - release 1.1's registers took 48.07 mW, most of it on the free-running
+       clock in registers that load in few cycles (``runs/power.rst``, rows
+       P1 to P4); 40 gates were added on the enables that select their
+       loads, so 7,876 of the 12,261 registers are behind a gate (4,203
+       before), and the loader fell from 6.16 to 0.51 mW, the register file
+       from 2.46 to 0.07 mW and the lanes' accumulators and results from
+       9.85 to 4.49 mW
+   * - clock tree for the gated design (flow and constraints, commit
+       d593307)
+     - clusters of eight within 150 um, drive-2 buffers for light leaves and
+       a 0.25 ns clock slew limit (row P5, chapter Clocks, resets and
+       timing): 2,531 tree buffers in place of 2,755, and the tree's power
+       from 19.80 to 10.41 mW
+   * - design review of the gating plan
+     - four findings, G1 to G4 (chapter Design review), each fixed in the
+       plan or stated for integration; the register-file unit bench now
+       checks that registers under a shared gate keep their own select
+   * - layout checks in ``make ci``
+     - the sign-off's macro, grid and routing checks, which took most of
+       CI's hour on the decap-filled layout, run in ``make signoff`` only;
+       the flow gate now fails on an illegal placement, an unconnected
+       supply, an unrouted or open net and a router violation from the
+       flow's own report of the routed database (``runs/ci.rst``)
+   * - ``make gate-report``
+     - each clock gate's registers, tree, place and enable slack at the slow
+       corner (worst enable slack +1.350 ns)
+   * - ``scripts/power_table.py``
+     - the sign-off's power by unit, class and register group, with each
+       group's load duty (``runs/power_1.1.rst``, ``runs/power_1.2.rst``)
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Figures come from the record run (``signoff run signoff/uacr.toml
+--record`` on the build of commit 94a61b0, ``runs/power.rst``) unless the
+last column names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - target
+     - specification
+     - release 1.2
+     - run
+   * - output rate
+     - 264 cycles per output set
+     - 264
+     - bench ``workload``
+   * - latency, transmit handshake to strobe
+     - at most 552 cycles
+     - 524 worst, 261 best
+     - bench ``latency``
+   * - sky130 and IHP netlists bit-identical
+     - every output set of the sustained workload
+     - 290 of 290 sets equal (222 not zero)
+     - ``make match``
+   * - core clock, slow corner, 5% OCV, 240 ps
+     - 126.72 MHz (7.891 ns)
+     - setup slack +0.141 ns
+     - record run
+   * - hold at every corner, 50 ps
+     - not negative
+     - +0.083 ns (fast corner)
+     - record run
+   * - ring 20 MHz, scan shift 25 MHz
+     - as stated
+     - met; shift setup +6.874 ns
+     - record run
+   * - port budgets (tx 3.9 ns, frame 3.5 ns, dac 2.8 ns, ring 20 ns)
+     - from the mean clock arrival
+     - met
+     - record run
+   * - power on the sustained workload, typical corner
+     - goal: at most 124.0 mW
+     - 109.02 mW
+     - record run
+   * - DAC output registers at their pins
+     - at the inner corner, beside the notch pins
+     - median 23.4 um, at most 36.7 um
+     - ``make dac-registers``
+   * - outline
+     - ``die_area_um2`` 5,779,170 to 5,779,180
+     - 5,779,176
+     - record run
+   * - static IR drop per rail
+     - 3% from the chip's feed points
+     - 0.187% (2.24 mV) on VDD, 0.226% (2.71 mV) on VSS
+     - record run
+   * - DRC and LVS, no waiver
+     - clean
+     - clean with the main deck; density rules not run
+     - record run
+   * - spare cells
+     - every register within 150 um of a complete group
+     - 130 groups, 138.2 um at most
+     - ``make spare-report``
+   * - cells
+     - at most 190,000 synthesized
+     - 84,665
+     - record run
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The open items of release 1.1 stand, with these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state in release 1.2
+   * - global-route reserve
+     - 319 tracks over the router's reserve on 266 edges, none over the
+       physical capacity; detailed routing is clean
+   * - proof of the RTL
+     - 1,697 of 39,802 compare points rest on 20,000 random cycles
+   * - setup slack
+     - +0.141 ns, below release 1.0's +0.177 ns; not traced
+   * - clock insertion delay
+     - 1.70 to 1.97 ns at the registers, against 1.57 to 1.83 ns in
+       release 1.1, because the gated branches carry the gate's own delay
+       and the tree balances the rest to them
+   * - ``scan_en`` timing
+     - not timed in either mode (finding G4); the chapter Integration
+       states the settling that the tester must allow
+   * - spare flops
+     - on the free-running clock (row P7), 0.70 mW
+   * - sign-off time
+     - the decap cells keep the sign-off's DRC and routing checks slow
+       (54 minutes for the whole record run); ``make ci`` no longer runs
+       them
+
 Release 1.1
 -----------
 
@@ -178,7 +334,7 @@ Release 1.0
 Release 1.0 of ``uacr`` is the block signed off on IHP SG13G2 at
 126.72 MHz, with the sky130 reference netlist that gives the same output set
 by set.
-Commit 3497205 rebuilds it; later commits build release 1.1.
+Commit 3497205 rebuilds it; later commits build releases 1.1 and 1.2.
 It is what chip integration receives: the views, the reference netlist and
 its workload result, the DAC pin order, the scan chain order, the supply
 feed points and a manifest, built by ``make handoff`` (chapter

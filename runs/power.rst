@@ -273,8 +273,8 @@ Result
 ------
 
 The whole sign-off of the release 1.2 layout (``signoff run
-signoff/uacr.toml --record`` at 8 threads, 54 minutes, commit 0c744aa's
-design and flow) gave SIGNOFF PASS with 30 checks passed and 109.02 mW on
+signoff/uacr.toml --record`` at 8 threads, 54 minutes, on the build of commit
+94a61b0) gave SIGNOFF PASS with 30 checks passed and 109.02 mW on
 the workload, 25.23 mW (18.8%) below release 1.1 and 14.98 mW below the goal
 of 124.0 mW.
 Its breakdown is in ``power_1.2.rst``.

@@ -231,3 +231,31 @@ The record check compared 15 figures with those recorded from the
 and this run's verdict, and the package's GDS being the file that the
 sign-off read (sha256 b144ef56...).
 The kit's extra DRC rules were run apart (``extra_drc.rst``).
+
+Release 1.2: clock gates and the tree built for them
+----------------------------------------------------
+
+The layout of the clock-gated RTL (commit 910c4a7) with tree E of
+``power.rst`` was signed off by ``signoff run signoff/uacr.toml --record``
+on the build of commit 94a61b0 at 8 threads: SIGNOFF PASS, 30 checks passed,
+frozen, rebuilt, levels and record not applicable, in 54 minutes.
+It wrote the new figures to ``runs/signoff.csv``: setup +0.14093 ns (slow
+corner), hold +0.083439 ns (fast corner), cell area 1.6124 mm2, wire length
+6.1189 m, 84,665 synthesized cells and 109.02 mW on the sustained workload.
+The static IR drop was 0.187% (2.24 mV) on VDD and 0.226% (2.71 mV) on VSS,
+the clock slew 104.1 ps (58.9 ps in release 1.1, from the 0.25 ns limit on
+the clock path) and the port skew 0.120 ns.
+The faults check caught the seven faults planted outside a release, once
+the patch of ``regfile_w1c_wins`` had been written again for the gated
+register file.
+In ``make ci``, the scan fault ``equiv_scan_enable_stuck`` now sticks the scan
+enable of ``u_writer.tx_ready``: with the new placement, chain 0's flop 500
+was a lane register, and the proof on it ended INCONCLUSIVE after 796 s in
+a fresh clone's CI run, where the flop by name is judged NOT-EQUIVALENT.
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 940 s
+   PASS  lvs          13 of 13 items passed, 1892 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS uacr: 30 passed; not applicable: frozen, rebuilt, levels, record
