@@ -303,6 +303,19 @@ $(GATES_DIR)/gates.tsv: $(PNR_DIR)/$(FINAL_STAGE).def flow/gate_report.tcl flow/
 	@mv -f $@.partial $@
 	@grep -h '^gates:' $(@D)/gates.log
 
+# picture of the routed layout by cell class, with the registers behind a clock gate apart
+PYTHON_EXE ?= python3
+PICTURE_LEFS := $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(IHP_MACROS),$(IHP_REF)/sg13g2_sram/lef/$(macro).lef)
+
+.PHONY: picture
+
+picture: build/uacr/picture/uacr_cells.png build/uacr/picture/uacr_cells_small.png
+
+build/uacr/picture/uacr_cells%png: $(PNR_DIR)/$(FINAL_STAGE).def scripts/layout_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/layout_picture.py $< build/uacr/picture/uacr_cells.png --width 1600 --lef $(PICTURE_LEFS)
+	$(PYTHON_EXE) scripts/layout_picture.py $< build/uacr/picture/uacr_cells_small.png --width 480 --lef $(PICTURE_LEFS)
+
 # insertion delay and skew of the core clock, and the macros' early clock
 clock-report: $(PNR_DIR)/$(FINAL_STAGE).def
 	python3 scripts/clock_report.py $(PNR_DIR)/$(FINAL_STAGE).log --stage $(FINAL_STAGE)

@@ -392,3 +392,10 @@ end, and stays below a tenth of its limit of 3%.
 Synthesis gives 84,665 cells in place of 91,031, because a register behind
 its own gate needs no feedback multiplexer, and the routed cell area fell by
 62,506 um2 (3.7%), with the routing demand.
+
+``uacr_cells.png`` (``make picture`` on the routed DEF) shows where the gated
+registers are: SRAM macros light grey, logic dark grey, the 7,876 registers
+behind a clock gate green, the 4,385 other registers blue and the 72 clock
+gates red.
+The registers left on the free-running clock are mostly the lanes' product
+and gain pipelines beside the gain memories, which load in every tap cycle.
