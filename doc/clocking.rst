@@ -253,7 +253,7 @@ Farrow.
 
 Together with the gates that were already there (the Farrow stages, the
 tracker update, the lane accumulators and the combiner pipeline), 72 gates
-cover about 7,300 of the 12,131 registers.
+cover 7,876 of the 12,131 registers.
 A gate of registers with a reset value passes the clock while the unit's
 reset is asserted.
 A simulator applies an asynchronous reset only at an edge of the reset or
@@ -278,6 +278,81 @@ func mode.
 Before the tree is built each gate is moved to the centre of its registers,
 and the tree below it is built from the gate's output, so the tree buffers
 below a closed gate do not switch either.
+``make gate-report`` gives each gate of the routed layout with its
+registers, the tree buffers below it, the span of its registers (width plus
+height of their bounding box), its clock arrival against theirs and the
+setup slack of its enable at the slow corner.
+In the release 1.2 layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - registers each
+     - tree buffers each
+     - span
+     - gate clock, registers' mean clock
+     - worst enable slack
+   * - loader input
+     - 77
+     - 14
+     - 907 um
+     - 1.04, 1.76 ns
+     - +2.072 ns
+   * - loader entry addresses, four
+     - 9
+     - 2 to 3
+     - 126 to 168 um
+     - 1.47, 1.90 to 1.94 ns
+     - +5.811 ns
+   * - loader entry words, sixteen
+     - 64
+     - 15 to 25
+     - 956 to 1,314 um
+     - 1.02 to 1.08, 1.82 to 1.90 ns
+     - +4.153 ns
+   * - loader write group
+     - 265
+     - 77
+     - 3,378 um
+     - 0.83, 1.89 ns
+     - +4.083 ns
+   * - lane frame registers, four
+     - 81
+     - 16 to 20
+     - 475 to 757 um
+     - 1.05 to 1.09, 1.78 to 1.83 ns
+     - +2.346 ns
+   * - lane Farrow registers, four
+     - 35
+     - 6 to 7
+     - 419 to 565 um
+     - 1.27 to 1.34, 1.85 to 1.96 ns
+     - +3.642 ns
+   * - lane results, four
+     - 328
+     - 48 to 52
+     - 788 to 1,137 um
+     - 1.01 to 1.07, 1.80 to 1.89 ns
+     - +3.481 ns
+   * - register file, six
+     - 32 to 186
+     - 4 to 46
+     - 129 to 481 um
+     - 1.04 to 1.33, 1.73 to 1.80 ns
+     - +2.831 ns
+   * - lane accumulators, sixteen (release 1.0)
+     - 82
+     - 15 to 22
+     - 463 to 998 um
+     - 1.01 to 1.09, 1.76 to 1.87 ns
+     - +1.350 ns
+
+The registers of a loader word and of the write group follow their loads
+into the four lanes, so those gates sit at the centre of registers that
+spread over up to 3.4 mm, and their trees are long.
+Every enable keeps at least 1.35 ns against its gate's clock, which arrives
+0.4 to 1.1 ns before the registers' clock.
 
 Clock tree
 ----------
