@@ -160,7 +160,7 @@ The open items of release 1.1 stand, with these changes:
    * - sign-off time
      - the decap cells keep the sign-off's DRC and routing checks slow
        (54 minutes for the whole record run); ``make ci`` no longer runs
-       them
+       them and took 951 s in the release run (``runs/ci.rst``)
 
 Release 1.1
 -----------

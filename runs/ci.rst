@@ -127,7 +127,8 @@ Time
      - after
    * - whole ``make ci``
      - 3,202 s (last CI run of release 1.1)
-     - not measured
+     - 951 s, the ``make ci`` part of ``make signoff`` in a fresh clone of
+       commit 6f3e874 (release 1.2), 8 threads
    * - layout checks in CI
      - about 38 minutes for the routing check alone
      - 9 to 13 s for the layout report, one session at 4 threads
@@ -135,10 +136,17 @@ Time
      -
      - 1.9 s, mostly the content stamp's sums of the DEF and database
 
-The whole ``make ci`` after the change was not run for this record, because
-its stages would have been rebuilt from the floorplan on a shared machine, so
-the time it saves is estimated from the routing check's share alone.
-The report was run at 4 threads; CI runs it at the pinned 8.
-The sign-off's ``eco_without_hold_repair`` fault calls ``make flow-gate``,
-which now also makes the layout report from ``5_3_eco.odb``; that fault was
-not run with this change.
+The 951 s ran from 03:55:41 to 04:11:32 by the machine's clock, read
+from the time stamps of the ``make signoff`` log, with the kit's extra DRC
+rules running beside it on the same machine.
+It also holds the rest of release 1.2: a layout with 72 clock gates and a
+smaller tree, so it is not a measure of the layout checks alone.
+An earlier fresh clone of commit 94a61b0 ran ``.ci/run`` with an empty
+``HOME`` while the record sign-off ran beside it, and failed after 1,682 s
+on its last step, because the scan fault ``equiv_scan_enable_stuck`` ended
+INCONCLUSIVE after 796 s on a lane register; with the fault on
+``u_writer.tx_ready`` that step was judged NOT-EQUIVALENT, and the whole
+``scan-faults`` target took 217 s (``signoff.rst``, Release 1.2).
+The sign-off's ``eco_without_hold_repair`` fault, which calls ``make
+flow-gate`` and so the layout report, was caught in the faults check of the
+release 1.2 record run.

@@ -281,6 +281,13 @@ Its breakdown is in ``power_1.2.rst``.
 The macros draw what they did, and the saving is in the registers (15.39 mW)
 and the clock tree (9.39 mW).
 
+``uacr_cells.png`` (``make picture`` on the routed DEF) shows where the gated
+registers are: SRAM macros light grey, logic dark grey, the 7,876 registers
+behind a clock gate green, the 4,385 other registers blue and the 72 clock
+gates red.
+The registers left on the free-running clock are mostly the lanes' product
+and gain pipelines beside the gain memories, which load in every tap cycle.
+
 .. list-table::
    :header-rows: 1
 
@@ -333,6 +340,14 @@ and the clock tree (9.39 mW).
      - 134.25
      - 109.02
 
+The register counts include the spare flops, 123 in release 1.1 and 130 in
+release 1.2.
+The VSS drop rose, with its worst point now at a tree buffer of the front
+end, and stays below a tenth of its limit of 3%.
+Synthesis gives 84,665 cells in place of 91,031, because a register behind
+its own gate needs no feedback multiplexer, and the routed cell area fell by
+62,506 um2 (3.7%), with the routing demand.
+
 .. list-table::
    :header-rows: 1
 
@@ -383,19 +398,4 @@ and the clock tree (9.39 mW).
      - 0, 0
    * - ``make ci``
      - 3,202 s (last CI run of release 1.1)
-     - see ``ci.rst``
-
-The register counts include the spare flops, 123 in release 1.1 and 130 in
-release 1.2.
-The VSS drop rose, with its worst point now at a tree buffer of the front
-end, and stays below a tenth of its limit of 3%.
-Synthesis gives 84,665 cells in place of 91,031, because a register behind
-its own gate needs no feedback multiplexer, and the routed cell area fell by
-62,506 um2 (3.7%), with the routing demand.
-
-``uacr_cells.png`` (``make picture`` on the routed DEF) shows where the gated
-registers are: SRAM macros light grey, logic dark grey, the 7,876 registers
-behind a clock gate green, the 4,385 other registers blue and the 72 clock
-gates red.
-The registers left on the free-running clock are mostly the lanes' product
-and gain pipelines beside the gain memories, which load in every tap cycle.
+     - 951 s (``make signoff`` in a fresh clone, ``ci.rst``)
