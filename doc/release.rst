@@ -58,12 +58,41 @@ What changed
      - the sign-off's power by unit, class and register group, with each
        group's load duty (``runs/power_1.1.rst``, ``runs/power_1.2.rst``)
 
+What it holds
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - source
+   * - RTL
+     - commit 910c4a7, the clock gates of rows P1 to P4
+   * - layout
+     - the flow of ``flow/``, ``constraints/`` and ``tools/`` as of commit
+       6f3e874, built from a clean checkout at 8 threads; the flow's last
+       change that moves the layout is commit d593307 (the clock tree)
+   * - sign-off run
+     - ``make signoff`` as one command in a fresh clone of commit 6f3e874
+       with an empty ``build/``: it rebuilt everything, ran ``make ci`` in
+       951 s, and ``signoff run signoff/uacr.toml --release`` gave SIGNOFF
+       PASS, 31 checks passed, the goals check with the power goal met, the
+       faults check with all ten planted faults caught and the record check
+       17 of 17, in 69 minutes in all (``runs/signoff.rst``, section Release
+       1.2 run from a fresh clone)
+   * - hand-off package
+     - ``make handoff`` in the same clone: 18 files and ``MANIFEST.tsv``,
+       601 MB, the manifest naming commit 6f3e874 (clean checkout) and the
+       sign-off verdict PASS
+
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
 Figures come from the record run (``signoff run signoff/uacr.toml
---record`` on the build of commit 94a61b0, ``runs/power.rst``) unless the
-last column names another run.
+--record`` on the build of commit 94a61b0, ``runs/power.rst``), which the
+release run at commit 6f3e874 repeated figure for figure, unless the last
+column names another run.
 
 .. list-table::
    :header-rows: 1

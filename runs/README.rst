@@ -279,3 +279,14 @@ fix.
      - 0
      - 1.61
      - ``power.rst``
+   * - release 1.2: ``make signoff`` in a fresh clone, then ``make handoff``
+     - 910c4a7
+     - sign-off with the release bars, PASS (31 checks, goals 6 of 6,
+       faults 10 of 10, record 17 of 17)
+     - +0.086 (flow), +0.141 (sign-off)
+     - 0
+     - +0.084 (flow), +0.083 (sign-off)
+     - 319 tracks on 266 edges, reserve only
+     - 0
+     - 1.61
+     - ``signoff.rst``, ``ci.rst``

@@ -259,3 +259,39 @@ a fresh clone's CI run, where the flop by name is judged NOT-EQUIVALENT.
    PASS  lvs          13 of 13 items passed, 1892 s
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS uacr: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Release 1.2 run from a fresh clone
+----------------------------------
+
+A fresh clone of commit 6f3e874, with an empty ``build/`` and the same lock,
+ran ``make signoff`` as one command at the pinned 8 threads, and it exited 0
+after 4,138 s (69 minutes).
+Its log, time-stamped line by line, shows ``make ci`` from 03:55:41 to
+04:11:32 (951 s), the clock report, GDS and views to 04:12:58, and then
+``signoff run signoff/uacr.toml --release``, 51 minutes:
+
+.. code-block:: text
+
+   05:03:19 PASS  routing      6 of 6 items passed, 3020 s
+   05:03:19 N/A   levels       no macro is a hardened block with a gds and no netlist
+   05:03:19 PASS  goals        6 of 6 items passed, 0 s
+   05:04:27 PASS  faults       10 of 10 items passed, 68 s
+   05:04:27 PASS  record       17 of 17 items passed, 0 s
+   05:04:28 SIGNOFF PASS uacr: 31 passed; not applicable: frozen, rebuilt, levels
+
+The goals check passed the power goal of at most 124.0 mW at 109.02 mW.
+The faults check caught all ten planted faults, the three release-only ones
+among them, and the record check found the 15 recorded figures equal.
+The clone's routed DEF is the record build's, byte for byte, and its GDS,
+though its sha256 differs, holds the same layout (``strmcmp`` finds no
+difference).
+Within ``make ci`` the flow gate passed with the layout report (setup +0.086
+ns, hold +0.084 ns, no router violation, placement legal, every supply
+connected, every net routed), the reference match gave 290 of 290 sets
+equal (222 not zero), and every scan fault was caught.
+
+``make handoff`` then ran in the same clone and exited 0 in 22 s: 18 files
+and ``MANIFEST.tsv`` in ``build/handoff`` (601 MB), ``spares.tsv`` with the
+1,950 spare instances among them, the manifest naming commit 6f3e874
+(clean) and this run's verdict, and the package's GDS being the file that
+the sign-off read (sha256 e711b948...).
