@@ -280,6 +280,9 @@ of 124.0 mW.
 Its breakdown is in ``power_1.2.rst``.
 The macros draw what they did, and the saving is in the registers (15.39 mW)
 and the clock tree (9.39 mW).
+Rows P1 to P4 were expected to save 21.5 mW and saved 21.02 mW, measured
+on the layout with release 1.1's tree settings (tree A, 113.23 mW), and the
+tree of row P5 saved 4.21 mW more.
 
 ``uacr_cells.png`` (``make picture`` on the routed DEF) shows where the gated
 registers are: SRAM macros light grey, logic dark grey, the 7,876 registers
