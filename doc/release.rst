@@ -148,8 +148,9 @@ column names another run.
      - record run
    * - DRC and LVS, no waiver
      - clean
-     - clean with the main deck; density rules not run
-     - record run
+     - clean with the main deck; the kit's extra rules clean when run
+       apart on the same layout; density rules not run
+     - record run, ``runs/extra_drc.rst``
    * - spare cells
      - every register within 150 um of a complete group
      - 130 groups, 138.2 um at most

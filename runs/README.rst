@@ -290,3 +290,13 @@ fix.
      - 0
      - 1.61
      - ``signoff.rst``, ``ci.rst``
+   * - the kit's extra DRC rules on the 1.2 layout
+     - 910c4a7
+     - DRC, PASS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``extra_drc.rst``

@@ -51,3 +51,18 @@ headers left out, both files have the same 13,998,468 records with the same
 content, so the result holds for the package's GDS.
 That comparison was made with a short Python reading of the GDS records,
 which is not kept in the project.
+
+Release 1.2, with the clock gates and the new tree, was checked the same way
+on the GDS of the record build (sha256 7bb4e91d...):
+
+.. code-block:: text
+
+   signoff run signoff/uacr_extra_drc.toml --only drc -D layout=build/uacr --out build/signoff/extra-drc-12
+
+   PASS  drc          3 of 3 items passed, 4587 s
+           note: density was not checked
+
+It ran beside the fresh clone's ``make signoff`` on the same machine.
+The package's GDS of the release clone (sha256 e711b948...) has another
+sha256, and KLayout's ``strmcmp`` finds no difference between the two
+layouts, so the result holds for the package's GDS.
