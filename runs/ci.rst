@@ -147,6 +147,10 @@ on its last step, because the scan fault ``equiv_scan_enable_stuck`` ended
 INCONCLUSIVE after 796 s on a lane register; with the fault on
 ``u_writer.tx_ready`` that step was judged NOT-EQUIVALENT, and the whole
 ``scan-faults`` target took 217 s (``signoff.rst``, Release 1.2).
+A fresh clone of commit a22b077, which changes only documents, runs,
+``make picture`` and ``tools/README.rst`` after 6f3e874, then ran
+``.ci/run`` with an empty ``HOME``, alone on the machine: ``ci: passed`` in
+991 s.
 The sign-off's ``eco_without_hold_repair`` fault, which calls ``make
 flow-gate`` and so the layout report, was caught in the faults check of the
 release 1.2 record run.
