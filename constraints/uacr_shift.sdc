@@ -10,8 +10,6 @@ set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
 # test pins
 # scan test: the reset synchronizers are bypassed, so rst_n and ring_rst_n reach their registers directly
 set_case_analysis 1 [get_ports test_mode]
-# scan shift: every register loads from its chain
-set_case_analysis 1 [get_ports scan_en]
 
 # port drive and load
 # the sky130 reference build sets port_driver to its own buffer before reading this file
@@ -42,6 +40,15 @@ set_input_delay {*}$ring_clk_arrival -max 10.0 [get_ports {scan_in[8]}]
 set_input_delay {*}$ring_clk_arrival -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_clk_arrival -max 10.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_clk_arrival -min 0.0 [get_ports {scan_out[8]}]
+
+# Scan enable, driven by the tester on each clock that it reaches, with the chains' quarter period on each side.
+# Every path from it is timed against both budgets, so its buffering must reach the clk registers no sooner than
+# their clock edge when it changes at the ring_clk registers' mean arrival, which comes earlier.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$clk_arrival -max 10.0 $scan_enable
+set_input_delay {*}$clk_arrival -min 0.0 $scan_enable
+set_input_delay {*}$ring_clk_arrival -max 10.0 -add_delay $scan_enable
+set_input_delay {*}$ring_clk_arrival -min 0.0 -add_delay $scan_enable
 
 # resets, driven by the tester on the clock of their domain while the synchronizers are bypassed
 set_input_delay {*}$clk_arrival -max 10.0 [get_ports rst_n]
