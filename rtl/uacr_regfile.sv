@@ -124,6 +124,28 @@ module uacr_regfile (
 
   assign first_period_cycle = fill_done & core_busy;
 
+`ifndef SYNTHESIS
+  // The set count's first-period term takes effect only where a set start meets the first cycle after the fill.
+  int first_period_cycles = 0;
+  int set_starts = 0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && first_period_cycle) begin
+      first_period_cycles <= first_period_cycles + 1;
+    end
+    if (rst_n && ev_set_start) begin
+      set_starts <= set_starts + 1;
+    end
+    if (rst_n && first_period_cycle && ev_set_start) begin
+      $error("regfile: set start in the first cycle after the fill, which the set count skips");
+    end
+  end
+
+  final begin
+    $display("regfile: %0d first cycles after a fill, %0d set starts", first_period_cycles, set_starts);
+  end
+`endif
+
   // mailbox sequence
   assign commit_blocked = command_write_q && (command_addr_q == ADDR_PATH_COMMIT) && commit_armed;
   assign access_done = (serve_state_q == SERVE_ACCESS) && !commit_blocked;
