@@ -84,7 +84,6 @@ module uacr_regfile (
   logic [31:0]  rate_limit_q;
   logic [31:0]  set_count_q;
   logic [15:0]  frame_count_q;
-  logic         first_period_cycle;
   logic         accept;
   logic         commit_write;
   logic         event_any;
@@ -121,30 +120,6 @@ module uacr_regfile (
       core_busy <= 1'b0;
     end
   end
-
-  assign first_period_cycle = fill_done & core_busy;
-
-`ifndef SYNTHESIS
-  // The set count's first-period term takes effect only where a set start meets the first cycle after the fill.
-  int first_period_cycles = 0;
-  int set_starts = 0;
-
-  always_ff @(posedge clk) begin
-    if (rst_n && first_period_cycle) begin
-      first_period_cycles <= first_period_cycles + 1;
-    end
-    if (rst_n && ev_set_start) begin
-      set_starts <= set_starts + 1;
-    end
-    if (rst_n && first_period_cycle && ev_set_start) begin
-      $error("regfile: set start in the first cycle after the fill, which the set count skips");
-    end
-  end
-
-  final begin
-    $display("regfile: %0d first cycles after a fill, %0d set starts", first_period_cycles, set_starts);
-  end
-`endif
 
   // mailbox sequence
   assign commit_blocked = command_write_q && (command_addr_q == ADDR_PATH_COMMIT) && commit_armed;
@@ -385,8 +360,7 @@ module uacr_regfile (
       set_count_q <= 32'd0;
       frame_count_q <= 16'd0;
     end else begin
-      // the pulse of period 0 is not counted, so that period m reads m
-      if (ev_set_start && !first_period_cycle) begin
+      if (ev_set_start) begin
         set_count_q <= set_count_q + 32'd1;
       end
 
