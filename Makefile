@@ -316,6 +316,21 @@ build/uacr/picture/uacr_cells%png: $(PNR_DIR)/$(FINAL_STAGE).def scripts/layout_
 	$(PYTHON_EXE) scripts/layout_picture.py $< build/uacr/picture/uacr_cells.png --width 1600 --lef $(PICTURE_LEFS)
 	$(PYTHON_EXE) scripts/layout_picture.py $< build/uacr/picture/uacr_cells_small.png --width 480 --lef $(PICTURE_LEFS)
 
+# scan_en in the shift mode at the slow and fast corners, each corner in a session of its own: the worst setup and
+# hold slack from each clock's budget to each clock's loads, and its buffer tree
+SCAN_ENABLE_DIR := build/uacr/scan_enable
+
+.PHONY: scan-enable-report
+
+scan-enable-report: $(SCAN_ENABLE_DIR)/slow.tsv $(SCAN_ENABLE_DIR)/fast.tsv
+
+$(SCAN_ENABLE_DIR)/%.tsv: $(PNR_DIR)/$(FINAL_STAGE).def flow/scan_enable_report.tcl flow/settings.tcl $(SDC_ALL)
+	@mkdir -p $(@D)
+	@$(FLOW_ENV) SCAN_ENABLE_CORNER=$* SCAN_ENABLE_STAGE=$(FINAL_STAGE) SCAN_ENABLE_TABLE=$@.partial \
+	  $(call pnr_run,flow/scan_enable_report.tcl) > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	@mv -f $@.partial $@
+	@grep -h '^scan enable:' $(@D)/$*.log
+
 # insertion delay and skew of the core clock, and the macros' early clock
 clock-report: $(PNR_DIR)/$(FINAL_STAGE).def
 	python3 scripts/clock_report.py $(PNR_DIR)/$(FINAL_STAGE).log --stage $(FINAL_STAGE)
@@ -329,7 +344,7 @@ spare-report: $(PNR_DIR)/$(FINAL_STAGE).def
 
 # every level from a clean checkout to GDS and the views, the project's own checks, then the whole sign-off with
 # the release bars
-signoff: ci clock-report gds views
+signoff: ci clock-report scan-enable-report gds views
 	signoff run signoff/uacr.toml --release
 
 # lock, bench, coverage and mutants on the RTL

@@ -76,7 +76,10 @@ foreach name $port_buffers {
 }
 puts "ports: [llength $port_buffers] buffers, $index of them beside ports that buffer_ports left out, $moved moved into a region"
 
-# Repair buffers the high-fanout nets, scan_en among them, before legalizing.
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+build_scan_enable_tree
+
+# Repair buffers the high-fanout nets before legalizing.
 estimate_parasitics -placement
 repair_design
 if {$place_repair_timing} {
