@@ -55,16 +55,17 @@ if {$timed == 0} {
   error "scan enable: no timed path from scan_en at the $corner corner"
 }
 
-# the buffer tree from the pin to the scan selects and test enables
+# the buffer tree from the pin to the scan selects and test enables, with
+# each load counted under the branch that its path leaves the root on
 set block [ord::get_db_block]
 set port_arrival [list [get_property $scan_enable arrival_min_rise] [get_property $scan_enable arrival_max_rise]]
-set nets [list [[$block findBTerm scan_en] getNet]]
+set nets [list [list [[$block findBTerm scan_en] getNet] root]]
 set cells 0
 set fanout 0
 set slew {0 none}
 set insertion [dict create]
 for {set index 0} {$index < [llength $nets]} {incr index} {
-  set net [lindex $nets $index]
+  lassign [lindex $nets $index] net branch
   set loads 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -79,29 +80,30 @@ for {set index 0} {$index < [llength $nets]} {incr index} {
     }
     if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
       incr cells
+      set next $branch
+      regexp {^scan_enable_(clk|ring_clk)_} [$inst getName] -> next
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
-          lappend nets [$output getNet]
+          lappend nets [list [$output getNet] $next]
         }
       }
       continue
     }
-    # insertion of the rising edge, early and late, grouped by the load's cell
-    set kind [[$inst getMaster] getName]
+    # insertion of the rising edge, early and late
     set early [expr {[get_property $pin arrival_min_rise] - [lindex $port_arrival 0]}]
     set late [expr {[get_property $pin arrival_max_rise] - [lindex $port_arrival 1]}]
-    if {[dict exists $insertion $kind]} {
-      lassign [dict get $insertion $kind] count low high
-      dict set insertion $kind [list [incr count] [expr {min($low, $early)}] [expr {max($high, $late)}]]
+    if {[dict exists $insertion $branch]} {
+      lassign [dict get $insertion $branch] count low high
+      dict set insertion $branch [list [incr count] [expr {min($low, $early)}] [expr {max($high, $late)}]]
     } else {
-      dict set insertion $kind [list 1 $early $late]
+      dict set insertion $branch [list 1 $early $late]
     }
   }
   set fanout [expr {max($fanout, $loads)}]
 }
 puts [format "scan enable: %s tree of %d nets and %d buffers, inverters and delay cells, fanout at most %d, slew at most %.3f ns at %s" \
   $corner [llength $nets] $cells $fanout {*}$slew]
-dict for {kind figures} $insertion {
+dict for {branch figures} $insertion {
   lassign $figures count low high
-  puts [format "scan enable: %s insertion at %d %s pins from %.3f to %.3f ns" $corner $count $kind $low $high]
+  puts [format "scan enable: %s insertion at the %d loads of the %s branch from %.3f to %.3f ns" $corner $count $branch $low $high]
 }
