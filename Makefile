@@ -303,6 +303,68 @@ $(GATES_DIR)/gates.tsv: $(PNR_DIR)/$(FINAL_STAGE).def flow/gate_report.tcl flow/
 	@mv -f $@.partial $@
 	@grep -h '^gates:' $(@D)/gates.log
 
+# every port at the slow corner: the registers that it reaches first, the cells on the way, and its worst setup
+# path against its budget, one row a port and one a group
+PORTS_DIR := build/uacr/ports
+
+.PHONY: port-report
+
+port-report: $(PORTS_DIR)/ports.tsv
+
+$(PORTS_DIR)/ports.tsv: $(PNR_DIR)/$(FINAL_STAGE).def flow/port_report.tcl flow/settings.tcl $(SDC_FUNC)
+	@mkdir -p $(@D)
+	@$(FLOW_ENV) PORT_DIR=$(@D) PORT_STAGE=$(FINAL_STAGE) $(call pnr_run,flow/port_report.tcl) > $(@D)/ports.log 2>&1 \
+	  || { tail -20 $(@D)/ports.log; exit 1; }
+	@grep -h '^ports:' $(@D)/ports.log | grep -v 'blocked by case analysis'
+
+# The port report on doctored inputs. A bypassed register on frame_valid's path must change frame_valid's row, and
+# a loop, an open port, a cell without Liberty or an untimed port must stop the report.
+PORT_FAULTS_DIR := $(PORTS_DIR)/faults
+
+.PHONY: port-faults
+
+# $(call port_fault_run,NAME,SETTINGS)
+port_fault_run = $(FLOW_ENV) PORT_DIR=$(PORT_FAULTS_DIR)/$(1) PORT_STAGE=$(FINAL_STAGE) $(2) \
+                 $(call pnr_run,flow/port_report.tcl) > $(PORT_FAULTS_DIR)/$(1).log 2>&1
+
+# $(call port_fault_db,NAME)
+port_fault_db = $(FLOW_ENV) PORT_STAGE=$(FINAL_STAGE) PORT_FAULT=$(1) PORT_FAULT_DB=$(PORT_FAULTS_DIR)/$(1).odb \
+                $(call pnr_run,flow/port_fault.tcl) > $(PORT_FAULTS_DIR)/$(1)_db.log 2>&1 \
+                || { tail -20 $(PORT_FAULTS_DIR)/$(1)_db.log; exit 1; }
+
+# $(call port_expect_fail,NAME,SETTINGS,MESSAGE)
+define port_expect_fail
+	@if $(call port_fault_run,$(1),$(2)); then echo "NOT CAUGHT: $(1)"; exit 1; fi; \
+	  grep -q -e '$(3)' $(PORT_FAULTS_DIR)/$(1).log || { echo "$(1) stopped for another reason:"; \
+	  tail -5 $(PORT_FAULTS_DIR)/$(1).log; exit 1; }; \
+	  echo "caught: $(1)"; grep -m 1 -e '$(3)' $(PORT_FAULTS_DIR)/$(1).log
+endef
+
+port-faults: $(PORTS_DIR)/ports.tsv flow/port_fault.tcl scripts/make_faults.py
+	@rm -rf $(PORT_FAULTS_DIR) && mkdir -p $(PORT_FAULTS_DIR)/constraints $(PORT_FAULTS_DIR)/platform/lib
+	@$(call port_fault_db,bypass)
+	@$(call port_fault_run,bypass,PORT_DB=$(PORT_FAULTS_DIR)/bypass.odb) \
+	  || { tail -5 $(PORT_FAULTS_DIR)/bypass.log; exit 1; }
+	@awk -F '\t' '$$1 == "frame_valid"' $(PORTS_DIR)/groups.tsv > $(PORT_FAULTS_DIR)/frame_valid.tsv
+	@awk -F '\t' '$$1 == "frame_valid"' $(PORT_FAULTS_DIR)/bypass/groups.tsv >> $(PORT_FAULTS_DIR)/frame_valid.tsv
+	@test $$(sort -u $(PORT_FAULTS_DIR)/frame_valid.tsv | wc -l) -eq 2 \
+	  || { echo "NOT CAUGHT: bypass"; cat $(PORT_FAULTS_DIR)/frame_valid.tsv; exit 1; }
+	@echo "caught: bypass, frame_valid's row differs"; cut -f 1,5,6,8,14 $(PORT_FAULTS_DIR)/frame_valid.tsv
+	@$(call port_fault_db,loop)
+	$(call port_expect_fail,loop,PORT_DB=$(PORT_FAULTS_DIR)/loop.odb,loop through)
+	@$(call port_fault_db,open)
+	$(call port_expect_fail,open,PORT_DB=$(PORT_FAULTS_DIR)/open.odb,frame_last reaches no register)
+	@ln -s $(IHP_PLATFORM)/lef $(PORT_FAULTS_DIR)/platform/lef
+	@python3 scripts/make_faults.py liberty-cell $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(PORT_FAULTS_DIR)/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib --cell sg13g2_xnor2_1
+	$(call port_expect_fail,liberty,PLATFORM_DIR=$(PORT_FAULTS_DIR)/platform,has no Liberty cell)
+	@cp constraints/uacr_mailbox.sdc $(PORT_FAULTS_DIR)/constraints/
+	@sed 's/{frame_valid frame_data\[\*\] frame_last}/{frame_valid frame_data[*]}/' $(SDC_FUNC) \
+	  > $(PORT_FAULTS_DIR)/constraints/uacr.sdc
+	@! cmp -s $(SDC_FUNC) $(PORT_FAULTS_DIR)/constraints/uacr.sdc || { echo "frame_last's budget not found"; exit 1; }
+	$(call port_expect_fail,untimed,SDC_FILE=$(PORT_FAULTS_DIR)/constraints/uacr.sdc,frame_last is not timed)
+	@echo "every port fault caught"
+
 # picture of the routed layout by cell class, with the registers behind a clock gate apart
 PYTHON_EXE ?= python3
 PICTURE_LEFS := $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(IHP_MACROS),$(IHP_REF)/sg13g2_sram/lef/$(macro).lef)

@@ -256,3 +256,22 @@ Its findings are the rows G1 to G4.
      - None in the design; the integration chapter states how long
        ``scan_en`` must settle before and after a capture edge.
      - chapter Integration, Test
+   * - S3
+     - Found in the routed netlist: the chapter Interface said that every
+       input except the clocks and resets enters a register at the block
+       edge through no more than the handshake's enable logic, but
+       ``frame_last`` reaches ``frame_ready``, ``pending``, ``word`` and
+       ``write_ptr`` through the loader's frame checks, the add of its entry
+       pointer and the compare of its occupancy, nine logic cells at most.
+       ``frame_valid`` and ``ring_in`` have such logic too, and ``scan_out``
+       is gated with ``scan_en``.
+     - medium
+     - The chapter Interface, section Logic at the ports, gives each port's
+       first registers, logic levels, cells and slack at the slow corner
+       from the routed netlist, and names the inputs whose setup is that of
+       a path. The RTL is unchanged, because the ports' cycle behaviour must
+       stay that of the sky130 part.
+     - ``make port-report``: the cone of every port walked on the routed
+       netlist, with its worst setup path; ``make port-faults``: a bypassed
+       register on ``frame_valid``'s path changes its row, and a loop, an
+       open port, a cell without Liberty and an untimed port stop the report

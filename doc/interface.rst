@@ -123,9 +123,177 @@ Ports
      -
      - scan chain outputs, low while ``scan_en`` is low
 
-Every input except the clocks and resets enters a register at the block
-edge, through no more than the handshake's enable logic, and every output
-comes straight from a register.
+Logic at the ports
+~~~~~~~~~~~~~~~~~~
+
+Not every input enters a register at its pin.
+``frame_valid`` and ``frame_last`` pass through the loader's frame checks,
+the add of its entry pointer and the compare of its occupancy before they
+reach ``frame_ready``, ``pending``, ``word`` and ``write_ptr``.
+``ring_in`` passes through the compare that counts idle bytes after a ring
+reset, and ``tx_valid`` and ``tx_data`` through the writer's accept logic
+and the enable of its holding register.
+``frame_data`` and ``scan_in`` reach their registers through buffers and
+inverters alone, and each reset pin reaches only its synchronizer.
+Every output except ``scan_out`` comes from a register through buffers
+alone, and ``scan_out`` is the last flop of its chain gated with
+``scan_en``.
+
+The table gives, for each group of ports, the registers that an input
+reaches first or that drive an output, and the logic between them and the
+pin.
+Logic levels are the most logic cells on any path from the pin to those
+registers, counted on the netlist itself.
+Inverters and buffers, the port buffers and the repair and hold buffers
+among them, are counted apart and given as the most on any path.
+Slack is the worst setup slack of the group at the slow corner, against the
+budget in parentheses, which is the port's input or output delay, or the
+bound of the reset pins.
+The figures come from ``make port-report`` on the routed layout
+(``build/uacr/ports/groups.tsv``, with one row a port in ``ports.tsv``),
+timed with the func constraints, the slow corner's Liberty and its SPEF
+(``build/uacr/pnr/5_3_eco_slow.spef``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 24 10 14
+
+   * - ports
+     - first registers
+     - logic levels
+     - logic cells
+     - inverters, buffers
+     - slack, ns
+   * - ``tx_valid``
+     - the writer's ``held`` and ``tx_ready``, and the 32 bits of
+       ``hold_data`` through their enable (34)
+     - 3
+     - nand2, nor2, a21o, a22oi
+     - 3, 5
+     - 1.323 (3.9)
+   * - ``tx_data``
+     - the writer's ``hold_data`` through its enable (32)
+     - 1
+     - a22oi
+     - 1, 3
+     - 2.667 (3.9)
+   * - ``frame_valid``
+     - the loader's ``frame_ready``, ``pending``, ``word``,
+       ``write_ptr``, ``discard``, ``ev_frame_short``, ``ev_frame_long``
+       and ``input_store``, and the enable of its input clock gate (20)
+     - 11
+     - and2, and3, or2, nand2, nand2b, nand3, nor2, nor2b, nor3, xnor2,
+       xor2, a21o, a21oi, a221oi, a22oi, o21ai
+     - 4, 2
+     - 0.586 (3.5)
+   * - ``frame_data``
+     - the loader's ``input_data``, behind the clock gate that opens on a
+       transfer (64)
+     - 0
+     -
+     - 0, 2
+     - 2.793 (3.5)
+   * - ``frame_last``
+     - the loader's ``frame_ready``, ``pending``, ``word``,
+       ``write_ptr``, ``discard``, ``ev_frame_short`` and
+       ``ev_frame_long`` (18)
+     - 10
+     - and2, and3, nand2, nand3, nand3b, nor2, nor2b, nor3, xnor2, xor2,
+       a21oi, a221oi, a22oi, o21ai
+     - 1, 2
+     - 1.373 (3.5)
+   * - ``ring_in``
+     - the ring node's ``in_q``, ``mb_addr`` and ``mb_wdata`` through
+       their enables, and ``idle_run_q`` and ``synced_q`` through the idle
+       byte compare (52)
+     - 4
+     - and3, nand2, nand4, nor2, nor2b, nor4, a21o, a22oi
+     - 1, 2
+     - 26.814 (20)
+   * - ``scan_in``
+     - the first flop of each chain, at its scan data input (9)
+     - 0
+     -
+     - 2, 2
+     - 1.579 (3.9)
+   * - ``rst_n``
+     - both flops of the core reset synchronizer, at their clear pins (2)
+     - 0
+     -
+     - 0, 4
+     - 6.835 (7.891)
+   * - ``ring_rst_n``
+     - both flops of the ring reset synchronizer, at their clear pins (2)
+     - 0
+     -
+     - 0, 2
+     - 7.406 (7.891)
+   * - ``test_mode``
+     - held at 0: the clear pins of 956 registers through the reset
+       bypass multiplexers (one level), and the enables of three clock
+       gates of the register file (959)
+     - 7
+     - mux2, nand2, nand2b, nand3b, nor3, nor4
+     - 0, 26
+     - not timed
+   * - ``scan_en``
+     - held at 0: the scan enable of 12,131 flops and 72 clock gates
+       (12,203), and the gate of every ``scan_out``
+     - 0
+     -
+     - 0, 10
+     - not timed
+   * - ``tx_ready``
+     - the writer's ``tx_ready``
+     - 0
+     -
+     - 0, 1
+     - 2.580 (3.9)
+   * - ``frame_ready``
+     - the loader's ``frame_ready``
+     - 0
+     -
+     - 0, 1
+     - 2.696 (3.5)
+   * - ``dac_data``, ``dac_strobe``
+     - the combiners' ``dac_data`` and ``dac_strobe`` (129)
+     - 0
+     -
+     - 0, 2
+     - 3.396 (2.8)
+   * - ``ring_out``
+     - the ring node's ``ring_out`` (8)
+     - 0
+     -
+     - 0, 1
+     - 28.272 (20)
+   * - ``scan_out``
+     - held at 0: the last flop of each chain (9)
+     - 1
+     - and2, with ``scan_en``
+     - 0, 2
+     - not timed
+
+``test_mode`` and ``scan_en`` are held at 0 by case analysis in the func
+mode, and so is ``scan_out`` through its gate.
+Their rows give the netlist's structure through every arc, and they have no
+timed path in this mode.
+In the shift mode ``scan_en`` is a timed input (chapter Clocks, resets and
+timing, section Scan enable).
+For the other ports the arcs that these constants block are not followed.
+They are the reset bypass multiplexers that ``rst_n`` reaches (15) and the
+one that ``ring_rst_n`` reaches, which pass the reset pins straight to the
+registers' clear pins only when ``test_mode`` is high.
+
+The inputs ``frame_valid``, ``frame_last``, ``ring_in`` and ``tx_valid``,
+and ``tx_data`` through its enable, have logic before their first register,
+so their setup time at the pin is that of the whole path and not of a flop.
+The chip must deliver them within their input delays (chapter Integration,
+Clocks), because the paths inside the block use the rest of the period.
+``frame_valid`` is the tightest, with 3.037 ns from the pin to
+``frame_ready`` and 0.586 ns of slack.
+The timing models of the views are made from the same netlist and carry
+these paths as the ports' setup times.
 
 The period
 ----------

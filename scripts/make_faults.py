@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write faulty copies of a netlist, an RTL file or a DAC log, to show that the checks catch them."""
+"""Write faulty copies of a netlist, an RTL file, a DAC log or a Liberty file, to show that the checks catch them."""
 
 import argparse
 import re
@@ -85,6 +85,26 @@ def dac_log(args):
     return 1
 
 
+def liberty_cell(args):
+    text = read(args.input)
+    match = re.search(r"^[ \t]*cell[ \t]*\([ \t]*\"?" + re.escape(args.cell) + r"\"?[ \t]*\)[ \t]*\{", text, re.M)
+    if not match:
+        print(f"no cell {args.cell} in {args.input}")
+        return 1
+    depth = 0
+    for index in range(match.end() - 1, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                write(args.output, text[:match.start()] + text[index + 1:])
+                print(f"{args.output}: cell {args.cell} left out")
+                return 0
+    print(f"cell {args.cell} in {args.input} is not closed")
+    return 1
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     sub = parser.add_subparsers(dest="mode", required=True)
@@ -117,6 +137,12 @@ def main():
     log.add_argument("--drop", action="store_true")
     log.add_argument("--unknown", action="store_true", help="write x for the hex digit that holds the bit")
     log.set_defaults(run=dac_log)
+
+    liberty = sub.add_parser("liberty-cell", help="leave the cell CELL out of a Liberty file")
+    liberty.add_argument("input")
+    liberty.add_argument("output")
+    liberty.add_argument("--cell", required=True)
+    liberty.set_defaults(run=liberty_cell)
 
     args = parser.parse_args()
     return args.run(args)
