@@ -149,6 +149,11 @@ foreach item $buffers {
   set best NULL
   foreach pick $ranked {
     set net [lindex $pick 1]
+    # a tree net that already drives its most loads takes no macro buffer
+    set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
+    if {$loads >= $max_fanout} {
+      continue
+    }
     [$buffer findITerm A] connect $net
     estimate_parasitics -placement
     set lead [macro_lead $macro $clocks]
@@ -157,6 +162,9 @@ foreach item $buffers {
       set best_lead $lead
     }
     [$buffer findITerm A] disconnect
+  }
+  if {$best eq "NULL"} {
+    error "every clock net tried for [$macro getName] already drives $max_fanout loads"
   }
   [$buffer findITerm A] connect $best
   puts [format "macro clock %s on %s, lead %.3f ns" [$macro getName] [$best getName] $best_lead]

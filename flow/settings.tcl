@@ -177,7 +177,8 @@ set channel_adjustment 0.10
 # over its 0.55 mm2), and eight of them lie within about 130 um, so clusters
 # may span 150 um. Light leaves take the smallest buffer. The macro clock pins
 # go on a tree net this far ahead of the registers around them.
-set cts_cluster_size     8
+set max_fanout           8
+set cts_cluster_size     $max_fanout
 set cts_cluster_diameter 150
 set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer      sg13g2_buf_16
