@@ -17,6 +17,10 @@ only the specification and the plan, with the cases of a late enable, a gate
 in scan shift, a register that must load in the first cycle after a reset, a
 gated register at a macro and a ring reset.
 Its findings are the rows G1 to G4.
+For release 1.3 the RTL of release 1.2 was read against the specification,
+the interface and clocking chapters and the gating change, with the ordinary,
+limit, error and reset cases worked through it.
+It showed no functional fault, and its two findings are the rows S3 and S4.
 
 .. list-table::
    :header-rows: 1
@@ -253,16 +257,21 @@ Its findings are the rows G1 to G4.
      - ``scan_en`` is held constant in both timed modes, so its paths to the
        scan flops' selects and the gates' test enables are never timed.
      - low
-     - None in the design; the integration chapter states how long
-       ``scan_en`` must settle before and after a capture edge.
-     - chapter Integration, Test
+     - From release 1.3, ``scan_en`` is a timed input of the shift mode on
+       both clocks. Its own buffer tree has a branch for each clock and a
+       delay cell ahead of the ``clk`` branch, which keeps hold at the
+       ``clk`` registers when ``scan_en`` changes at the ``ring_clk``
+       registers' arrival (chapter Clocks, resets and timing, Scan enable).
+     - ``make scan-enable-report`` (worst setup and hold from each clock's
+       budget to each clock's loads, both edges, slow and fast corners);
+       sign-off ``slack`` in the shift mode; runs, Scan enable
    * - S3
      - Found in the routed netlist: the chapter Interface said that every
        input except the clocks and resets enters a register at the block
        edge through no more than the handshake's enable logic, but
        ``frame_last`` reaches ``frame_ready``, ``pending``, ``word`` and
        ``write_ptr`` through the loader's frame checks, the add of its entry
-       pointer and the compare of its occupancy, nine logic cells at most.
+       pointer and the compare of its occupancy, ten logic cells at most.
        ``frame_valid`` and ``ring_in`` have such logic too, and ``scan_out``
        is gated with ``scan_en``.
      - medium
@@ -275,3 +284,16 @@ Its findings are the rows G1 to G4.
        netlist, with its worst setup path; ``make port-faults``: a bypassed
        register on ``frame_valid``'s path changes its row, and a loop, an
        open port, a cell without Liberty and an untimed port stop the report
+   * - S4
+     - The term that keeps ``SET_COUNT`` from counting a set start in the
+       first cycle after a fill acts only if a set start meets that cycle.
+       The first set start comes at least 263 cycles after the fill ends, so
+       the term was read as dead logic.
+     - low
+     - A simulation assertion in the register file, run in all twelve bench
+       runs, never saw both events together, over 124 fills and 3,110 set
+       starts. The term was then removed, so ``SET_COUNT`` counts every set
+       start.
+     - bench run of every test with the assertion, and the same runs on a
+       copy with the term always active, where the assertion fired in every
+       run (runs, Set count)
