@@ -175,8 +175,14 @@ $(FINAL_DIR)/$(TOP).gds: $(PNR_DIR)/$(FINAL_STAGE).def flow/gds_merge.py $(LAYOU
 	@mv -f $(@D)/$(TOP).partial.gds $@
 	@sed -n '/^gds merge/,$$p' $(@D)/gds_merge.log
 
+# timing models, one per mode and corner, where the func mode's leave the mode out of their names
+view_model  = $(TOP)_$(if $(filter-out func,$(1)),$(1)_)$(2)
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(mode),$(corner))))
+MODEL_CHECK_DIR := $(VIEWS_DIR)/model_check
+
 views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
-       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+       $(foreach model,$(VIEW_MODELS),$(VIEWS_DIR)/$(model).lib $(MODEL_CHECK_DIR)/$(model).txt) \
        $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEWS_DIR)/checked
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
@@ -208,13 +214,77 @@ $(VIEWS_DIR)/parasitics/$(TOP)_nominal.spef: $(PNR_DIR)/$(FINAL_STAGE).def flow/
 $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/parasitics/$(TOP)_nominal.spef flow/spef_scale.py
 	python3 flow/spef_scale.py $< $@ --factor $(VIEW_CAP_$*)
 
-# timing model of one corner, in a session with only that corner's libraries
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(PNR_DIR)/$(FINAL_STAGE).def flow/view_timing.tcl flow/settings.tcl \
-                           $(SDC_ALL)
-	@echo "views: $* timing model"
-	@$(VIEW_ENV) VIEW_CORNER=$* $(call pnr_run,flow/view_timing.tcl) > $(@D)/timing_$*.log 2>&1 \
-	  || { tail -20 $(@D)/timing_$*.log; exit 1; }
-	@grep -h '^worst slack' $(@D)/timing_$*.log
+# $(call view_timing,MODE,CORNER): the timing model of one mode at one corner, in a session with only that corner's
+# libraries, then its check against the block. The block and the model are timed in sessions of their own with the
+# same port constraints, and every port's slack must agree within MODEL_TOLERANCE ns. The models of the routed layout
+# differ from the block by 4.3 ps at most, while leaving out the 5% derates moves clock-to-output by 17.8 ps or more.
+MODEL_TOLERANCE := 0.010
+
+define view_timing
+$(VIEWS_DIR)/$(call view_model,$(1),$(2)).lib: $(VIEWS_DIR)/$(TOP)_$(2).spef $(PNR_DIR)/$(FINAL_STAGE).def \
+                                                flow/view_timing.tcl flow/settings.tcl $(SDC_ALL)
+	@echo "views: $(1) timing model at $(2)"
+	@$$(VIEW_ENV) VIEW_CORNER=$(2) VIEW_SDC=$(VIEW_SDC_$(1)) VIEW_LIBRARY=$(call view_model,$(1),$(2)) \
+	  $$(call pnr_run,flow/view_timing.tcl) > $$(@D)/timing_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $$(@D)/timing_$(1)_$(2).log; exit 1; }
+	@grep -h '^worst slack' $$(@D)/timing_$(1)_$(2).log
+
+$(MODEL_CHECK_DIR)/$(call view_model,$(1),$(2))_block.tsv: $(VIEWS_DIR)/$(TOP)_$(2).spef $(PNR_DIR)/$(FINAL_STAGE).def \
+    $(VIEWS_DIR)/$(TOP)_$(1).sdc flow/check_model.tcl flow/settings.tcl
+	@mkdir -p $$(@D)
+	@$$(VIEW_ENV) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS_DIR)/$(TOP)_$(1).sdc CHECK_SIDE=block CHECK_TABLE=$$@ \
+	  $$(call pnr_run,flow/check_model.tcl) > $$(@:.tsv=.log) 2>&1 || { tail -20 $$(@:.tsv=.log); exit 1; }
+
+$(MODEL_CHECK_DIR)/$(call view_model,$(1),$(2))_model.tsv: $(VIEWS_DIR)/$(call view_model,$(1),$(2)).lib \
+    $(VIEWS_DIR)/$(TOP)_$(1).sdc flow/check_model.tcl flow/settings.tcl
+	@mkdir -p $$(@D)
+	@$$(VIEW_ENV) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS_DIR)/$(TOP)_$(1).sdc CHECK_SIDE=model CHECK_MODEL=$$< \
+	  CHECK_TABLE=$$@ $$(call pnr_run,flow/check_model.tcl) > $$(@:.tsv=.log) 2>&1 || { tail -20 $$(@:.tsv=.log); exit 1; }
+
+$(MODEL_CHECK_DIR)/$(call view_model,$(1),$(2)).txt: $(MODEL_CHECK_DIR)/$(call view_model,$(1),$(2))_block.tsv \
+    $(MODEL_CHECK_DIR)/$(call view_model,$(1),$(2))_model.tsv $(VIEWS_DIR)/$(TOP)_$(1).sdc scripts/compare_model.py
+	@python3 scripts/compare_model.py $$(word 1,$$^) $$(word 2,$$^) --constraints $(VIEWS_DIR)/$(TOP)_$(1).sdc \
+	  --tolerance $(MODEL_TOLERANCE) --table $$(@:.txt=.tsv) --name $(call view_model,$(1),$(2)) > $$@.run; \
+	  status=$$$$?; cat $$@.run; [ $$$$status -eq 0 ] && mv -f $$@.run $$@
+endef
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing,$(mode),$(corner)))))
+
+# Each fault must fail the model check: the shift model at the slow corner without the hold group of scan_en on
+# ring_clk, the same with every table of scan_out[0] 1% slower, and the shift model at the fast corner timed without
+# the derates, where they change the figures least.
+MODEL_FAULT_DIR  := $(MODEL_CHECK_DIR)/faults
+MODEL_FAULT_SLOW := $(VIEWS_DIR)/$(call view_model,shift,slow_1p08V_125C).lib
+MODEL_FAULT_FAST := $(VIEWS_DIR)/$(call view_model,shift,fast_1p32V_m40C).lib
+MODEL_FAULT_SDC  := $(MODEL_FAULT_DIR)/$(TOP)_shift_no_derates.sdc
+
+# $(call model_fault,NAME,CORNER,MODEL FILE,CONSTRAINTS)
+define model_fault
+	@$(VIEW_ENV) VIEW_CORNER=$(2) VIEW_SDC=$(4) CHECK_SIDE=model CHECK_MODEL=$(3) \
+	  CHECK_TABLE=$(MODEL_FAULT_DIR)/$(1)_model.tsv $(call pnr_run,flow/check_model.tcl) \
+	  > $(MODEL_FAULT_DIR)/$(1)_model.log 2>&1 || { tail -20 $(MODEL_FAULT_DIR)/$(1)_model.log; exit 1; }
+	@if python3 scripts/compare_model.py $(MODEL_CHECK_DIR)/$(call view_model,shift,$(2))_block.tsv \
+	  $(MODEL_FAULT_DIR)/$(1)_model.tsv --constraints $(VIEWS_DIR)/$(TOP)_shift.sdc --tolerance $(MODEL_TOLERANCE) \
+	  --table $(MODEL_FAULT_DIR)/$(1).tsv --name $(1) > $(MODEL_FAULT_DIR)/$(1).log 2>&1; then \
+	  echo "NOT CAUGHT: $(1)"; tail -5 $(MODEL_FAULT_DIR)/$(1).log; exit 1; fi; \
+	  echo "caught: $(1)"; grep -v ' left out: ' $(MODEL_FAULT_DIR)/$(1).log | tail -4
+endef
+
+.PHONY: model-faults
+
+model-faults: $(MODEL_FAULT_SLOW) $(MODEL_FAULT_FAST) $(VIEWS_DIR)/$(TOP)_shift.sdc \
+              $(patsubst $(VIEWS_DIR)/%.lib,$(MODEL_CHECK_DIR)/%_block.tsv,$(MODEL_FAULT_SLOW) $(MODEL_FAULT_FAST)) \
+              flow/check_model.tcl scripts/compare_model.py scripts/make_faults.py
+	@rm -rf $(MODEL_FAULT_DIR) && mkdir -p $(MODEL_FAULT_DIR)
+	@python3 scripts/make_faults.py liberty-drop $(MODEL_FAULT_SLOW) $(MODEL_FAULT_DIR)/scan_en_hold.lib --pin scan_en \
+	  --type hold_rising --related ring_clk
+	$(call model_fault,scan_en_hold,slow_1p08V_125C,$(MODEL_FAULT_DIR)/scan_en_hold.lib,$(VIEWS_DIR)/$(TOP)_shift.sdc)
+	@python3 scripts/make_faults.py liberty-scale $(MODEL_FAULT_SLOW) $(MODEL_FAULT_DIR)/scan_out_slower.lib \
+	  --pin 'scan_out[0]' --factor 1.01
+	$(call model_fault,scan_out_slower,slow_1p08V_125C,$(MODEL_FAULT_DIR)/scan_out_slower.lib,$(VIEWS_DIR)/$(TOP)_shift.sdc)
+	@grep -v '^set_timing_derate' $(VIEWS_DIR)/$(TOP)_shift.sdc > $(MODEL_FAULT_SDC)
+	$(call model_fault,no_derates,fast_1p32V_m40C,$(MODEL_FAULT_FAST),$(MODEL_FAULT_SDC))
+	@echo "every model fault caught"
 
 # constraints of one mode as applied to the routed layout, then read back: the slack must not move
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/$(FINAL_STAGE).def flow/view_sdc.tcl flow/settings.tcl $(SDC_ALL) \
@@ -229,9 +299,9 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/$(FINAL_STAGE).def flow/view_sdc.tcl flow/
 
 # every view read again by OpenROAD: the abstract's pins against each timing model and the netlist
 $(VIEWS_DIR)/checked: flow/check_views.tcl $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
-                      $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+                      $(foreach model,$(VIEW_MODELS),$(VIEWS_DIR)/$(model).lib)
 	@rm -f $@
-	@$(VIEW_ENV) VIEW_CORNERS='$(VIEW_CORNERS)' openroad -threads $(THREADS) -exit flow/check_views.tcl \
+	@$(VIEW_ENV) VIEW_MODELS='$(VIEW_MODELS)' openroad -threads $(THREADS) -exit flow/check_views.tcl \
 	  > $(@D)/check.log 2>&1 || { tail -20 $(@D)/check.log; exit 1; }
 	@grep -h '^views:' $(@D)/check.log
 	@touch $@

@@ -4,8 +4,8 @@ HANDOFF_DIR    ?= build/handoff
 HANDOFF_REPORT ?= build/signoff/uacr/report.json
 HANDOFF_DEF    := $(PNR_DIR)/$(FINAL_STAGE).def
 
-HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v \
-                 $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(foreach model,$(VIEW_MODELS),$(model).lib) \
+                 $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef) \
                  $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc)
 HANDOFF_FILES := $(HANDOFF_VIEWS) $(TOP)_sky130.v dac_match.txt dac_match.tsv dac_pins.tsv scan_chains.tsv \
                  feed_points.toml spares.tsv

@@ -12,10 +12,11 @@ points and a manifest.
 The manifest gives each file's sha256 and size, the commit and state of the
 checkout, and the verdict and figures of the whole sign-off run that the
 files come from.
-The target fails if a file is missing or empty, if the DAC pins of the routed
-DEF differ from the chapter Interface, if the feed points or the reference
-match were made from other files, or if the sign-off report is missing or was
-made on other files than the package's.
+The target fails if a file is missing or empty, if a timing model differs
+from the block (section Model check), if the DAC pins of the routed DEF differ
+from the chapter Interface, if the feed points or the reference match were
+made from other files, or if the sign-off report is missing or was made on
+other files than the package's.
 
 Figures below name the file they were read from.
 "Routed layout" means ``build/uacr/pnr/5_3_eco.def`` and its stage log
@@ -45,11 +46,17 @@ Views
      - the fill and decap cells (``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``,
        ``sg13g2_decap_4`` and ``_8``)
    * - ``uacr_<corner>.lib``
-     - the timing model of the routed layout at one corner, with that
-       corner's SPEF, the kit's cell and SRAM Liberty of that corner,
-       propagated clocks and the func constraints without the port driver
-     - the shift mode, and path exceptions with ``-through`` or ``-to``
-       (the reset pins' bounds), so that those arcs may be too tight
+     - the timing model of the func mode at one corner, written from the
+       routed netlist with that corner's SPEF, the kit's cell and SRAM
+       Liberty of that corner, propagated clocks and the func constraints
+       without the port driver
+     - the arcs of ``scan_en``, ``test_mode`` and ``scan_out``, which the
+       mode holds constant, and path exceptions with ``-through`` or
+       ``-to`` (the reset pins' bounds), so that those arcs may be too tight
+   * - ``uacr_shift_<corner>.lib``
+     - the timing model of the shift mode at one corner, written in the
+       same way from the shift constraints
+     - the arcs of ``test_mode``, which the mode holds high
    * - ``uacr_<corner>.spef``
      - one nominal extraction with the platform's rules, its capacitance
        scaled by 1.12 (slow), 1.0 (typical) and 0.88 (fast)
@@ -81,8 +88,9 @@ Views
      - fast, 1.32 V, -55 C
      - x 0.88
 
-The kit has no SRAM view at -40 C, so the fast model takes the SRAMs at
+The kit has no SRAM view at -40 C, so the fast models take the SRAMs at
 -55 C.
+
 The SRAMs' own views (LEF, Liberty, GDS and functional model) are the kit's
 and are not in the package.
 The chip reads them from the kit when it runs DRC, LVS or a flat simulation.
@@ -95,6 +103,101 @@ of the package, and ``dac_match.txt`` holds the count of sets and of sets that
 are not zero.
 On the routed layout all 290 output sets are equal, and 222 of them are not
 zero (``dac_match.txt`` of the package).
+
+Timing models
+~~~~~~~~~~~~~
+
+Each mode has a model of its own at each corner.
+The model writer puts one mode at one corner into a library, and the func
+models keep the names that the chip's scripts already read.
+Liberty can hold both modes in one cell, under a ``mode_definition`` whose
+values select timing groups by a condition on ``test_mode``, but the writer
+does not make such a cell.
+A merged cell would also time the arcs of both modes together in any chip
+session that does not hold ``test_mode`` constant.
+
+A chip session times one mode.
+When the func and shift models of one corner are read into one session, the
+router's timer links ``uacr`` from the first library and takes only delays
+from the second, so the arcs that only the shift model has (those of
+``scan_en`` and ``scan_out``) are lost.
+
+The setup and hold checks of a model hold the block's derates of 5%.
+Its clock-to-output, input-to-output and clock tree arcs are nominal, as a
+cell's are, and the chip's session must apply its own derates to them.
+Timed without derates, the late clock-to-output times of
+``uacr_shift_fast_1p32V_m40C.lib`` come out 17.9 to 83.1 ps shorter than the
+block's and the early ones 17.8 to 77.7 ps longer
+(``build/uacr/views/model_check/faults/no_derates.tsv``).
+
+Model check
+~~~~~~~~~~~
+
+``make views`` checks each model against the block that it was written
+from, in two sessions of the router at the model's corner.
+One times the routed netlist with that corner's SPEF and propagated clocks,
+the other a netlist with one instance of the model.
+Both take from the mode's ``uacr_<mode>.sdc`` its clocks, case analysis,
+10 fF loads and derates, and nothing else, so there is no clock uncertainty
+and no port driver.
+Every input has an input delay of 0 and every output an output delay of 0
+against one clock at a time, and the clocks are asynchronous to each other,
+so that a port is timed against the clock of the registers that it reaches.
+
+The worst slack of each port is taken for each clock and check: setup and
+hold at an input, late and early clock-to-output at an output, and the
+late and early paths from an input to any output.
+Each figure is taken twice, once with ideal edges at the ports, which fall
+on the first index of every table, and once with 0.25 ns edges, which fall
+between two indexes.
+The check fails if a figure of the model differs from the block's by more
+than 10 ps, or if one of the two has a figure that the other lacks.
+The tolerance is about twice the largest difference found on these models
+(4.3 ps, below), and smaller than the least that the derates change any
+clock-to-output time (17.8 ps, above).
+Ports named in a path exception with ``-to`` or ``-through`` are left out of
+the check, and each is printed with its reason, because the writer leaves
+such exceptions out.
+In the func mode these are ``rst_n`` and ``ring_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - figures compared
+     - ports left out
+     - largest difference
+   * - ``uacr_slow_1p08V_125C``
+     - 1,020
+     - ``rst_n``, ``ring_rst_n``
+     - 1.3 ps (``dac_data[58]``, late clock-to-output)
+   * - ``uacr_typ_1p20V_25C``
+     - 1,020
+     - ``rst_n``, ``ring_rst_n``
+     - 1.2 ps (``dac_data[119]``, late clock-to-output)
+   * - ``uacr_fast_1p32V_m40C``
+     - 1,020
+     - ``rst_n``, ``ring_rst_n``
+     - 0.9 ps (``dac_data[102]``, late clock-to-output)
+   * - ``uacr_shift_slow_1p08V_125C``
+     - 1,080
+     - none
+     - 4.3 ps (``scan_en`` to ``scan_out[8]``, late)
+   * - ``uacr_shift_typ_1p20V_25C``
+     - 1,080
+     - none
+     - 1.8 ps (``scan_out[7]``, late clock-to-output)
+   * - ``uacr_shift_fast_1p32V_m40C``
+     - 1,080
+     - none
+     - 1.7 ps (``scan_out[7]``, late clock-to-output)
+
+The figures come from ``build/uacr/views/model_check/<model>.txt``, and each
+figure with its block and model slack from ``<model>.tsv`` beside it.
+``make model-faults`` shows that the check fails on three faults: the slow
+shift model without the hold group of ``scan_en`` on ``ring_clk``, the same
+model with every table of ``scan_out[0]`` 1% slower (42.0 ps at most), and
+the fast shift model timed without the derates.
 
 Placement
 ---------
@@ -369,16 +472,91 @@ A packet that arrives before that is lost.
 Test
 ----
 
-In the shift mode ``test_mode`` and ``scan_en`` are high and both clocks run
-at 25 MHz (40 ns).
+In the shift mode ``test_mode`` is high and both clocks run at 25 MHz
+(40 ns).
 ``test_mode`` bypasses both reset synchronizers and the units' reset stages,
 so the reset pins act directly.
+``scan_en`` is a timed input in this mode.
 ``scan_out`` is low while ``scan_en`` is low.
 In functional operation ``test_mode`` and ``scan_en`` must be held low.
-``scan_en`` is not timed in either mode, because each holds it constant.
-It must change at least one 40 ns period before a capture edge and stay for
-one period after it, so that the select of every scan flop and the test
-enable of every clock gate have settled.
+
+The tester drives ``scan_en`` with the chains' budget on each clock that it
+reaches, 0 to 10 ns after the mean clock arrival at the registers of
+``clk`` and again of ``ring_clk`` (``constraints/uacr_shift.sdc``).
+Every path from it to a scan select or to the test enable of a clock gate is
+therefore timed against both budgets.
+A change at the ``ring_clk`` registers' mean arrival, which comes earlier,
+must reach the ``clk`` registers no sooner than their clock edge.
+The routed layout does not meet this yet.
+It was repaired while ``scan_en`` was held constant, and its paths from
+``scan_en`` fail hold in the shift mode by up to 0.268 ns, 9.100 ns in total
+(``build/uacr/views/uacr_shift.slack``, slow and fast corners).
+
+The ports have these arcs in the models, at every corner.
+The reset pins' recovery and removal checks appear as setup and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - ports
+     - ``uacr_<corner>.lib`` (func)
+     - ``uacr_shift_<corner>.lib``
+   * - ``tx_valid``, ``tx_data``, ``frame_valid``, ``frame_data``,
+       ``frame_last``, ``scan_in[0]`` to ``scan_in[7]``, ``rst_n``
+     - setup and hold on ``clk``
+     - setup and hold on ``clk``
+   * - ``ring_in``, ``scan_in[8]``, ``ring_rst_n``
+     - setup and hold on ``ring_clk``
+     - setup and hold on ``ring_clk``
+   * - ``scan_en``
+     - none
+     - setup and hold on ``clk`` and on ``ring_clk``
+   * - ``test_mode``
+     - none
+     - none
+   * - ``tx_ready``, ``frame_ready``, ``dac_strobe``, ``dac_data``
+     - clock-to-output from ``clk``
+     - clock-to-output from ``clk``
+   * - ``ring_out``
+     - clock-to-output from ``ring_clk``
+     - clock-to-output from ``ring_clk``
+   * - ``scan_out[0]`` to ``scan_out[7]``
+     - none
+     - clock-to-output from ``clk``, and a delay from ``scan_en``
+   * - ``scan_out[8]``
+     - none
+     - clock-to-output from ``ring_clk``, and a delay from ``scan_en``
+
+The setup and hold times of ``scan_en`` at the clock pins are given below
+for ideal edges at the pins, the larger of rise and fall (the first entry
+of each table of ``uacr_shift_<corner>.lib``).
+They count from the clock pin, so they include the block's clock insertion
+delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup to ``clk``
+     - hold to ``clk``
+     - setup to ``ring_clk``
+     - hold to ``ring_clk``
+   * - slow
+     - 7.781 ns
+     - 0.578 ns
+     - 7.080 ns
+     - -4.874 ns
+   * - typical
+     - 4.566 ns
+     - 0.414 ns
+     - 4.170 ns
+     - -2.789 ns
+   * - fast
+     - 2.702 ns
+     - 0.311 ns
+     - 2.495 ns
+     - -1.705 ns
 
 There are nine chains, from ``scan_in[n]`` to ``scan_out[n]``.
 ``scan_chains.tsv`` gives every flop of each chain by its position, where

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/$design_name/views"}]
-set corners $::env(VIEW_CORNERS)
+set models $::env(VIEW_MODELS)
 set failures 0
 
 proc fail {message} {
@@ -111,16 +111,15 @@ if {$netlist_pins ne $lef_pins} {
   fail "netlist and abstract differ in ports"
 }
 
-# each timing model has the abstract's pins
-define_corners {*}$corners
-foreach corner $corners {
-  set file $views_dir/${design_name}_$corner.lib
-  read_liberty -corner $corner $file
+# each timing model has the abstract's pins, and names those without an arc
+define_corners {*}$models
+foreach model $models {
+  read_liberty -corner $model $views_dir/$model.lib
 }
-foreach corner $corners {
-  set library [sta::find_liberty ${design_name}_$corner]
+foreach model $models {
+  set library [sta::find_liberty $model]
   if {$library eq "NULL"} {
-    fail "no library ${design_name}_$corner"
+    fail "no library $model"
     continue
   }
   set cell [$library find_liberty_cell $design_name]
@@ -144,9 +143,22 @@ foreach corner $corners {
   $ports finish
   set lib_pins [lsort $lib_pins]
   if {$lib_pins ne $lef_pins} {
-    fail "$corner model and abstract differ in pins"
+    fail "$model model and abstract differ in pins"
   }
-  puts "views: $corner model, [llength $lib_pins] pins"
+  set timed {}
+  foreach arc_set [$cell timing_arc_sets] {
+    foreach end [list [$arc_set from] [$arc_set to]] {
+      if {$end ne "NULL"} {
+        dict set timed [$end bus_name] 1
+      }
+    }
+  }
+  set untimed [lmap pin $lib_pins {expr {[dict exists $timed $pin] ? [continue] : $pin}}]
+  set listed [lrange $untimed 0 11]
+  if {[llength $untimed] > 12} {
+    lappend listed ...
+  }
+  puts "views: $model model, [llength $lib_pins] pins, [llength $untimed] without an arc[expr {[llength $untimed] ? " ([join $listed {, }])" : ""}]"
 }
 
 if {$failures} {

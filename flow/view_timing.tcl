@@ -4,6 +4,8 @@ set_thread_count $num_cores
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/$design_name/views"}]
 set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "5_3_eco"}]
 set corner $::env(VIEW_CORNER)
+set mode_sdc $::env(VIEW_SDC)
+set library $::env(VIEW_LIBRARY)
 
 # cell and SRAM libraries of each corner
 set view_corners {
@@ -32,9 +34,9 @@ report_parasitic_annotation
 
 # The timing model is written from a copy of the constraints without set_driving_cell, because the model would
 # otherwise count the port driver into every arc and the top would see it twice.
-set sdc_copy_dir $views_dir/model_sdc/$corner
+set sdc_copy_dir $views_dir/model_sdc/$library
 file mkdir $sdc_copy_dir
-foreach source_file [glob [file dirname $sdc_file]/*.sdc] {
+foreach source_file [glob [file dirname $mode_sdc]/*.sdc] {
   set source [open $source_file]
   set copy [open $sdc_copy_dir/[file tail $source_file] w]
   while {[gets $source line] >= 0} {
@@ -46,9 +48,9 @@ foreach source_file [glob [file dirname $sdc_file]/*.sdc] {
   close $copy
 }
 set ::clock_tree_built 1
-read_sdc $sdc_copy_dir/[file tail $sdc_file]
+read_sdc $sdc_copy_dir/[file tail $mode_sdc]
 set_propagated_clock [all_clocks]
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $views_dir/${design_name}_$corner.lib
+write_timing_model -library_name $library -cell_name $design_name $views_dir/$library.lib

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write faulty copies of a netlist, an RTL file, a DAC log or a Liberty file, to show that the checks catch them."""
+"""Write faulty copies of a netlist, an RTL file, a DAC log, a Liberty file or a timing model, to show that the checks
+catch them."""
 
 import argparse
 import re
@@ -85,24 +86,81 @@ def dac_log(args):
     return 1
 
 
+def group_end(text, start):
+    """Index just past the closing brace of the group whose opening brace is the first one from start."""
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    raise ValueError(f"unbalanced group at offset {start}")
+
+
+def timing_groups(text, pin):
+    """Spans of the timing groups of one pin of a Liberty file."""
+    match = re.search(r'\bpin\s*\(\s*"?' + re.escape(pin) + r'"?\s*\)\s*\{', text)
+    if not match:
+        return []
+    end = group_end(text, match.start())
+    spans = []
+    for group in re.finditer(r"\btiming\s*\(\s*\)\s*\{", text[match.start():end]):
+        start = match.start() + group.start()
+        spans.append((start, group_end(text, start)))
+    return spans
+
+
+def liberty_drop(args):
+    text = read(args.input)
+    for start, end in timing_groups(text, args.pin):
+        body = text[start:end]
+        if re.search(r"timing_type\s*:\s*" + re.escape(args.type) + r"\s*;", body) and \
+                re.search(r'related_pin\s*:\s*"' + re.escape(args.related) + r'"', body):
+            write(args.output, text[:start] + text[end:])
+            print(f"{args.pin}: {args.type} group on {args.related} taken out")
+            return 0
+    print(f"no {args.type} group on {args.related} at pin {args.pin} in {args.input}")
+    return 1
+
+
+def liberty_scale(args):
+    text = read(args.input)
+    spans = timing_groups(text, args.pin)
+    if not spans:
+        print(f"no timing group at pin {args.pin} in {args.input}")
+        return 1
+
+    def scaled(match):
+        numbers = re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", lambda number: f"{float(number.group()) * args.factor:.6g}",
+                         match.group(1))
+        return f"values({numbers})"
+
+    pieces = []
+    last = 0
+    for start, end in spans:
+        pieces += [text[last:start], re.sub(r"values\((.*?)\)", scaled, text[start:end], flags=re.S)]
+        last = end
+    write(args.output, "".join(pieces) + text[last:])
+    print(f"{args.pin}: every table of its {len(spans)} timing groups scaled by {args.factor}")
+    return 0
+
+
 def liberty_cell(args):
     text = read(args.input)
     match = re.search(r"^[ \t]*cell[ \t]*\([ \t]*\"?" + re.escape(args.cell) + r"\"?[ \t]*\)[ \t]*\{", text, re.M)
     if not match:
         print(f"no cell {args.cell} in {args.input}")
         return 1
-    depth = 0
-    for index in range(match.end() - 1, len(text)):
-        if text[index] == "{":
-            depth += 1
-        elif text[index] == "}":
-            depth -= 1
-            if depth == 0:
-                write(args.output, text[:match.start()] + text[index + 1:])
-                print(f"{args.output}: cell {args.cell} left out")
-                return 0
-    print(f"cell {args.cell} in {args.input} is not closed")
-    return 1
+    try:
+        end = group_end(text, match.start())
+    except ValueError:
+        print(f"cell {args.cell} in {args.input} is not closed")
+        return 1
+    write(args.output, text[:match.start()] + text[end:])
+    print(f"{args.output}: cell {args.cell} left out")
+    return 0
 
 
 def main():
@@ -143,6 +201,21 @@ def main():
     liberty.add_argument("output")
     liberty.add_argument("--cell", required=True)
     liberty.set_defaults(run=liberty_cell)
+
+    drop = sub.add_parser("liberty-drop", help="take one timing group of PIN out of a Liberty model")
+    drop.add_argument("input")
+    drop.add_argument("output")
+    drop.add_argument("--pin", required=True)
+    drop.add_argument("--type", required=True, help="timing_type of the group")
+    drop.add_argument("--related", required=True, help="related_pin of the group")
+    drop.set_defaults(run=liberty_drop)
+
+    scale = sub.add_parser("liberty-scale", help="scale every table of the timing groups of PIN in a Liberty model")
+    scale.add_argument("input")
+    scale.add_argument("output")
+    scale.add_argument("--pin", required=True)
+    scale.add_argument("--factor", type=float, required=True)
+    scale.set_defaults(run=liberty_scale)
 
     args = parser.parse_args()
     return args.run(args)
