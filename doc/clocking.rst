@@ -159,7 +159,7 @@ Modes
      - 7.891 ns and 50 ns
    * - shift
      - 1
-     - 1
+     - timed input
      - both 40 ns
 
 Scan flops replace every flop after the floorplan, and the chains are
@@ -168,6 +168,82 @@ There are eight chains on ``clk`` and one on ``ring_clk``, one clock domain to
 a chain, and no chain ends on the first stage of a synchronizer.
 Clock gates take ``scan_en`` as their test enable, so every gated register
 shifts.
+
+In the shift mode ``scan_en`` is free, so that mode times the scan paths
+and also every functional path through a flop's data input, at 40 ns.
+The func mode times the functional paths at 7.891 ns with ``scan_en`` at 0,
+which covers a capture at the functional period.
+The shift mode adds the capture at 40 ns, the change of ``scan_en`` itself
+and the shift, and its worst register-to-register setup slack is 6.8 ns.
+
+Scan enable
+-----------
+
+The tester drives ``scan_en`` like the scan inputs, within 0 to 10 ns of the
+edge at each clock's registers, so the constraints give it an input delay on
+``clk`` and another on ``ring_clk``.
+Every path from it is timed against both, for both edges, with setup at
+40 ns.
+The two clocks reach their registers at different times.
+On the routed layout the ``ring_clk`` registers see their edge about
+0.45 ns after the pin at the slow corner, and the ``clk`` registers 1.81 to
+2.09 ns after it.
+A change of ``scan_en`` at the ``ring_clk`` registers' arrival must not reach
+a ``clk`` register before that register's own edge and hold time.
+This asks the tree to the ``clk`` loads for at least about 1.7 ns at the
+slow corner and 0.7 ns at the fast one.
+
+``scan_en`` reaches 12,131 scan selects, the test enables of the 72 clock
+gates and the nine gates of ``scan_out``.
+Repair would buffer it as a chain that taps its loads all along.
+On the layout of release 1.2 that chain was up to 8 ns deep at the slow
+corner and reached some loads 0.35 ns after the pin at the fast corner.
+The layout therefore builds a tree of its own after the port buffers.
+The loads are cut into groups of eight by place, each driven by a buffer at
+its centre, and the buffers are grouped in the same way up to a single top
+buffer for each clock.
+The buffers are of drive 2 at the leaves, then 4, 8 and 16.
+The ``clk`` branch has five levels for its 12,029 loads and the ``ring_clk``
+branch three for its 183, and the port buffer drives both branches.
+An ``sg13g2_dlygate4sd3_1`` between the port buffer and the ``clk`` branch
+adds about 0.66 ns at the slow corner and 0.29 ns at the fast one.
+The tree's cells are kept from repair in the func mode, where ``scan_en`` is
+constant and repair would take them apart again, but its nets remain open to
+repair.
+
+``make scan-enable-report`` times ``scan_en`` on the routed layout in the
+shift mode, one corner to a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+     - fast corner
+   * - worst setup slack
+     - 14.025 ns (to ``scan_out[0]``)
+     - 17.560 ns (to ``scan_out[8]``)
+   * - worst hold slack, ``ring_clk`` budget to ``clk`` loads
+     - 1.188 ns
+     - 0.438 ns
+   * - worst hold slack, ``clk`` budget to ``clk`` loads
+     - 2.516 ns
+     - 0.972 ns
+   * - worst hold slack at the ``ring_clk`` loads
+     - 1.256 ns
+     - 0.427 ns
+   * - insertion at the ``clk`` loads
+     - 2.633 to 4.033 ns
+     - 1.063 to 1.583 ns
+   * - insertion at the ``ring_clk`` loads
+     - 1.228 to 1.410 ns
+     - 0.448 to 0.512 ns
+   * - largest slew at a load
+     - 0.936 ns
+     - 0.344 ns
+
+The slow corner's figures above come from ``build/uacr/scan_enable/slow.log``
+and the fast corner's from ``fast.log``.
 
 Clock gating
 ------------
