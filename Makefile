@@ -183,7 +183,7 @@ MODEL_CHECK_DIR := $(VIEWS_DIR)/model_check
 views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef) \
        $(foreach model,$(VIEW_MODELS),$(VIEWS_DIR)/$(model).lib $(MODEL_CHECK_DIR)/$(model).txt) \
-       $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEWS_DIR)/checked
+       $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEWS_DIR)/checked $(VIEWS_DIR)/figures.txt
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
 	@mkdir -p $(@D)
@@ -236,7 +236,7 @@ $(MODEL_CHECK_DIR)/$(call view_model,$(1),$(2))_block.tsv: $(VIEWS_DIR)/$(TOP)_$
 	  $$(call pnr_run,flow/check_model.tcl) > $$(@:.tsv=.log) 2>&1 || { tail -20 $$(@:.tsv=.log); exit 1; }
 
 $(MODEL_CHECK_DIR)/$(call view_model,$(1),$(2))_model.tsv: $(VIEWS_DIR)/$(call view_model,$(1),$(2)).lib \
-    $(VIEWS_DIR)/$(TOP)_$(1).sdc flow/check_model.tcl flow/settings.tcl
+    $(VIEWS_DIR)/$(TOP)_$(1).sdc flow/check_model.tcl flow/model_wrapper.tcl flow/settings.tcl
 	@mkdir -p $$(@D)
 	@$$(VIEW_ENV) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS_DIR)/$(TOP)_$(1).sdc CHECK_SIDE=model CHECK_MODEL=$$< \
 	  CHECK_TABLE=$$@ $$(call pnr_run,flow/check_model.tcl) > $$(@:.tsv=.log) 2>&1 || { tail -20 $$(@:.tsv=.log); exit 1; }
@@ -285,6 +285,18 @@ model-faults: $(MODEL_FAULT_SLOW) $(MODEL_FAULT_FAST) $(VIEWS_DIR)/$(TOP)_shift.
 	@grep -v '^set_timing_derate' $(VIEWS_DIR)/$(TOP)_shift.sdc > $(MODEL_FAULT_SDC)
 	$(call model_fault,no_derates,fast_1p32V_m40C,$(MODEL_FAULT_FAST),$(MODEL_FAULT_SDC))
 	@echo "every model fault caught"
+
+# Clock insertion and DAC clock-to-output of each func model, read in a wrapper with the clocks driven by the port
+# driver and 10 fF on each output, one corner to a session
+$(VIEWS_DIR)/figures/%.tsv: $(VIEWS_DIR)/$(TOP)_%.lib flow/view_figures.tcl flow/model_wrapper.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	@$(VIEW_ENV) VIEW_CORNER=$* FIGURES_MODEL=$< FIGURES_TABLE=$@ $(call pnr_run,flow/view_figures.tcl) \
+	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+$(VIEWS_DIR)/figures.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/figures/$(corner).tsv) scripts/view_figures.py
+	@python3 scripts/view_figures.py \
+	  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib=$(VIEWS_DIR)/figures/$(corner).tsv) > $@.run; \
+	  status=$$?; cat $@.run; [ $$status -eq 0 ] && mv -f $@.run $@
 
 # constraints of one mode as applied to the routed layout, then read back: the slack must not move
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/$(FINAL_STAGE).def flow/view_sdc.tcl flow/settings.tcl $(SDC_ALL) \
