@@ -96,6 +96,15 @@ name = "ring_out*"
 modes = ["shift"]
 output_ns = [0.0, 20.0]
 
+# In the shift mode test_mode bypasses every reset synchronizer and unit reset stage, so each reset pin reaches
+# its own domain's clears, and the clock gates that open in reset, directly. The tester drives it on that domain's
+# clock, and the shift constraints time it (recovery and removal, setup and hold at the gates).
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so each reset pin drives its domain's clears and the clock gates that open in reset as a timed input of the tester on that domain's clock"
+
 # clock-domain crossings of the register mailbox and the reset pins
 [[crossing]]
 scheme = "synchroniser"
