@@ -55,11 +55,11 @@ proc scan_enable_groups {pins fanout} {
 
 # One level of buffers: each group of loads moves to a new net, driven by a
 # buffer at the group's centre. Returns the buffers' inputs as new loads.
-proc scan_enable_level {pins master prefix} {
-  global scan_enable_fanout scan_enable_count
+proc scan_enable_level {pins master prefix fanout} {
+  global scan_enable_count
   set block [ord::get_db_block]
   set loads {}
-  foreach group [scan_enable_groups $pins $scan_enable_fanout] {
+  foreach group [scan_enable_groups $pins $fanout] {
     set name ${prefix}_$scan_enable_count
     incr scan_enable_count
     set net [odb::dbNet_create $block ${name}_net]
@@ -84,7 +84,7 @@ proc scan_enable_level {pins master prefix} {
 }
 
 proc build_scan_enable_tree {} {
-  global results_dir scan_enable_fanout scan_enable_buffers scan_enable_delay scan_enable_count
+  global results_dir scan_enable_fanout scan_enable_leaf_fanout scan_enable_buffers scan_enable_delay scan_enable_count
   set block [ord::get_db_block]
   set db [ord::get_db]
   set scan_enable_count 0
@@ -124,14 +124,15 @@ proc build_scan_enable_tree {} {
     set level 0
     while {[llength $pins] > 1 || $level == 0} {
       set master [$db findMaster [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers] - 1)}]]]
-      set pins [scan_enable_level $pins $master scan_enable_${clock}_$level]
+      set fanout [expr {$level == 0 ? $scan_enable_leaf_fanout : $scan_enable_fanout}]
+      set pins [scan_enable_level $pins $master scan_enable_${clock}_$level $fanout]
       incr level
     }
 
     # delay cells between the root and the branch
     if {[dict exists $scan_enable_delay $clock]} {
       foreach cell [dict get $scan_enable_delay $clock] {
-        set pins [scan_enable_level $pins [$db findMaster $cell] scan_enable_${clock}_delay]
+        set pins [scan_enable_level $pins [$db findMaster $cell] scan_enable_${clock}_delay 1]
       }
     }
     lassign [lindex $pins 0] iterm

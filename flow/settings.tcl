@@ -95,8 +95,10 @@ set port_buffer_cell    sg13g2_buf_4
 set port_region_reach   20.0
 
 # scan enable tree, eight loads to a buffer, with a delay cell ahead of the clk
-# branch (chapter Clocking, section Scan enable)
+# branch (chapter Clocking, section Scan enable); a leaf takes seven, so that
+# a metal fix can hang a spare flop's scan enable on any leaf
 set scan_enable_fanout  8
+set scan_enable_leaf_fanout 7
 set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set scan_enable_delay   {clk sg13g2_dlygate4sd3_1}
 # Timing-driven global placement packs the lanes' logic along their paths and
