@@ -186,8 +186,8 @@ Every path from it is timed against both, for both edges, with setup at
 40 ns.
 The two clocks reach their registers at different times.
 On the routed layout the ``ring_clk`` registers see their edge about
-0.45 ns after the pin at the slow corner, and the ``clk`` registers 1.81 to
-2.09 ns after it.
+0.45 ns after the pin at the slow corner, and the ``clk`` registers 1.79 to
+2.02 ns after it.
 A change of ``scan_en`` at the ``ring_clk`` registers' arrival must not reach
 a ``clk`` register before that register's own edge and hold time.
 This asks the tree to the ``clk`` loads for at least about 1.7 ns at the
@@ -199,9 +199,11 @@ Repair would buffer it as a chain that taps its loads all along.
 On the layout of release 1.2 that chain was up to 8 ns deep at the slow
 corner and reached some loads 0.35 ns after the pin at the fast corner.
 The layout therefore builds a tree of its own after the port buffers.
-The loads are cut into groups of eight by place, each driven by a buffer at
-its centre, and the buffers are grouped in the same way up to a single top
-buffer for each clock.
+The loads are cut into groups of seven by place, each driven by a buffer at
+its centre, and the buffers are grouped by eight in the same way up to a
+single top buffer for each clock.
+A leaf keeps one pin below the fanout limit, so that a metal fix can take
+the scan enable of a spare flop that it splices into a chain from any leaf.
 The buffers are of drive 2 at the leaves, then 4, 8 and 16.
 The ``clk`` branch has five levels for its 12,029 loads and the ``ring_clk``
 branch three for its 183, and the port buffer drives both branches.
@@ -221,26 +223,26 @@ shift mode, one corner to a session.
      - slow corner
      - fast corner
    * - worst setup slack
-     - 14.025 ns (to ``scan_out[0]``)
-     - 17.560 ns (to ``scan_out[8]``)
+     - 13.994 ns (to ``scan_out[4]``)
+     - 17.600 ns (to ``scan_out[8]``)
    * - worst hold slack, ``ring_clk`` budget to ``clk`` loads
-     - 1.188 ns
-     - 0.438 ns
+     - 1.093 ns
+     - 0.387 ns
    * - worst hold slack, ``clk`` budget to ``clk`` loads
-     - 2.516 ns
-     - 0.972 ns
+     - 2.392 ns
+     - 0.925 ns
    * - worst hold slack at the ``ring_clk`` loads
-     - 1.256 ns
-     - 0.427 ns
+     - 1.157 ns
+     - 0.387 ns
    * - insertion at the ``clk`` loads
-     - 2.633 to 4.033 ns
-     - 1.063 to 1.583 ns
+     - 2.523 to 4.143 ns
+     - 1.002 to 1.615 ns
    * - insertion at the ``ring_clk`` loads
-     - 1.228 to 1.410 ns
-     - 0.448 to 0.512 ns
+     - 1.126 to 1.380 ns
+     - 0.408 to 0.501 ns
    * - largest slew at a load
-     - 0.936 ns
-     - 0.344 ns
+     - 0.939 ns
+     - 0.342 ns
 
 The slow corner's figures above come from ``build/uacr/scan_enable/slow.log``
 and the fast corner's from ``fast.log``.

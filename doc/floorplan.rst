@@ -229,59 +229,59 @@ because the legalizer moved some groups by up to 185 um from their points.
    * - front end
      - 34.3%
      - 27
-     - 24
-     - 4
-     - 55
-   * - lane 0
-     - 13.4%
-     - 11
-     - 3
+     - 26
      - 1
-     - 15
+     - 54
+   * - lane 0
+     - 13.5%
+     - 11
+     - 2
+     - 0
+     - 13
    * - lane 1
      - 13.4%
      - 11
-     - 2
      - 3
+     - 2
      - 16
    * - lane 2
      - 13.4%
      - 11
      - 2
-     - 0
-     - 13
+     - 3
+     - 16
    * - lane 3
      - 13.4%
      - 11
-     - 5
+     - 4
      - 3
-     - 19
+     - 18
    * - combiner, southeast
      - 6.1%
      - 5
      - 0
-     - 1
-     - 6
-   * - combiner, northwest
-     - 6.0%
-     - 5
      - 0
+     - 5
+   * - combiner, northwest
+     - 6.1%
+     - 5
      - 1
+     - 0
      - 6
    * - total
      -
      - 81
-     - 36
-     - 13
-     - 130
+     - 38
+     - 9
+     - 128
 
-The 130 groups of the release 1.2 layout hold 1,950 cells and 23,823 um2,
-1.48% of the standard-cell area, which the reach sets more than the base
+The 128 groups of the release 1.3 layout hold 1,920 cells and 23,462 um2,
+1.45% of the standard-cell area, which the reach sets more than the base
 count.
-Every register lies within 138.2 um of a complete group (median 67.6 um).
-Release 1.1 had 123 groups (83 base, 40 for reach); the clock gates of
-release 1.2 took cell area out of the regions, so the base count fell, and
-the placement that followed needed more groups for reach.
+Every register lies within 136.4 um of a complete group (median 68.0 um).
+Release 1.2 had 130 groups (81 base, 49 for reach) and release 1.1 had 123
+(83 base, 40 for reach); each new placement moves the registers and so the
+groups that reach needs.
 The front end needs the most groups for reach, because its registers are
 spread from the west ports to the ring node at the south edge and around the
 bank cluster.
@@ -326,40 +326,40 @@ out.
      - decap area (um2)
      - share of the free row area
    * - front end
-     - 21,541
-     - 246,388
-     - 87.7%
+     - 21,763
+     - 248,680
+     - 88.1%
    * - lane 0
-     - 7,203
-     - 80,842
-     - 85.6%
+     - 7,209
+     - 80,407
+     - 85.4%
    * - lane 1
-     - 7,377
-     - 83,221
-     - 86.2%
+     - 7,236
+     - 81,360
+     - 85.8%
    * - lane 2
-     - 6,483
-     - 72,161
-     - 84.3%
+     - 6,288
+     - 69,923
+     - 84.2%
    * - lane 3
-     - 13,179
-     - 152,475
-     - 90.1%
+     - 13,055
+     - 151,227
+     - 89.9%
    * - combiner, southeast
-     - 5,058
-     - 58,378
-     - 89.2%
+     - 5,127
+     - 58,912
+     - 89.3%
    * - combiner, northwest
-     - 4,811
-     - 55,562
-     - 87.8%
+     - 4,914
+     - 56,114
+     - 88.0%
    * - total
-     - 65,652
-     - 749,028
-     - 87.5%
+     - 65,592
+     - 746,622
+     - 87.6%
 
 The rest of the free row area is in gaps narrower than a decap cell.
-Of the 66,061 decap cells placed before routing, the ECO stage put back
-65,652 and left 409 sites to its new and resized cells.
-The figures are those of the release 1.2 layout; release 1.1 had 60,882
-decap cells in 86.7% of the free row area.
+Of the 65,736 decap cells placed before routing, the ECO stage put back
+65,592 and left 144 sites to its new and resized cells.
+The figures are those of the release 1.3 layout; release 1.2 had 65,652
+decap cells and release 1.1 60,882, in 87.5% and 86.7% of the free row area.

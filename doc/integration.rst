@@ -126,8 +126,8 @@ The setup and hold checks of a model hold the block's derates of 5%.
 Its clock-to-output, input-to-output and clock tree arcs are nominal, as a
 cell's are, and the chip's session must apply its own derates to them.
 Timed without derates, the late clock-to-output times of
-``uacr_shift_fast_1p32V_m40C.lib`` come out 17.9 to 83.1 ps shorter than the
-block's and the early ones 17.8 to 77.7 ps longer
+``uacr_shift_fast_1p32V_m40C.lib`` come out 18.3 to 91.0 ps shorter than the
+block's and the early ones 18.1 to 84.4 ps longer
 (``build/uacr/views/model_check/faults/no_derates.tsv``).
 
 Model check
@@ -154,7 +154,7 @@ The check fails if a figure of the model differs from the block's by more
 than 10 ps, or if one of the two has a figure that the other lacks.
 The tolerance is about twice the largest difference found on these models
 (4.3 ps, below), and smaller than the least that the derates change any
-clock-to-output time (17.8 ps, above).
+clock-to-output time (18.1 ps, above).
 Ports named in a path exception with ``-to`` or ``-through`` are left out of
 the check, and each is printed with its reason, because the writer leaves
 such exceptions out.
@@ -170,33 +170,33 @@ In the func mode these are ``rst_n`` and ``ring_rst_n``.
    * - ``uacr_slow_1p08V_125C``
      - 1,020
      - ``rst_n``, ``ring_rst_n``
-     - 1.3 ps (``dac_data[58]``, late clock-to-output)
+     - 0.9 ps (``dac_data[99]``, late clock-to-output)
    * - ``uacr_typ_1p20V_25C``
      - 1,020
      - ``rst_n``, ``ring_rst_n``
-     - 1.2 ps (``dac_data[119]``, late clock-to-output)
+     - 0.7 ps (``ring_out[1]``, late clock-to-output)
    * - ``uacr_fast_1p32V_m40C``
      - 1,020
      - ``rst_n``, ``ring_rst_n``
-     - 0.9 ps (``dac_data[102]``, late clock-to-output)
+     - 0.6 ps (``dac_data[16]``, late clock-to-output)
    * - ``uacr_shift_slow_1p08V_125C``
      - 1,080
      - none
-     - 4.3 ps (``scan_en`` to ``scan_out[8]``, late)
+     - 4.3 ps (``scan_en`` to an output, late)
    * - ``uacr_shift_typ_1p20V_25C``
      - 1,080
      - none
-     - 1.8 ps (``scan_out[7]``, late clock-to-output)
+     - 1.4 ps (``scan_out[7]``, late clock-to-output)
    * - ``uacr_shift_fast_1p32V_m40C``
      - 1,080
      - none
-     - 1.7 ps (``scan_out[7]``, late clock-to-output)
+     - 1.2 ps (``scan_out[7]``, late clock-to-output)
 
 The figures come from ``build/uacr/views/model_check/<model>.txt``, and each
 figure with its block and model slack from ``<model>.tsv`` beside it.
 ``make model-faults`` shows that the check fails on three faults: the slow
 shift model without the hold group of ``scan_en`` on ``ring_clk``, the same
-model with every table of ``scan_out[0]`` 1% slower (42.0 ps at most), and
+model with every table of ``scan_out[0]`` 1% slower (46.2 ps at most), and
 the fast shift model timed without the derates.
 
 Placement
@@ -282,9 +282,11 @@ Clocks
 
 The Liberty views model each clock from its pin to the block's sinks as a
 clock tree path, whose earliest and latest values are given below with
-``clk`` and ``ring_clk`` driven by an ``sg13g2_buf_4`` (the ``clk`` and
-``ring_clk`` tables of each ``uacr_<corner>.lib``, at the transition that
-the static timing analyzer computes for that driver).
+``clk`` and ``ring_clk`` driven by an ``sg13g2_buf_4``.
+They are the ``clk`` and ``ring_clk`` tables of each ``uacr_<corner>.lib``,
+rise and fall, read at the larger transition that the static timing analyzer
+computes for that driver (``build/uacr/views/figures.txt``, which ``make
+views`` writes).
 The mean arrival at the registers is that of the sign-off run (``clocks``
 check of ``report.json``), from which the port budgets count.
 
@@ -298,29 +300,29 @@ check of ``report.json``), from which the port budgets count.
      - ``ring_clk``, earliest to latest
      - ``ring_clk``, mean at the registers
    * - slow
-     - 1.299 to 1.834 ns
-     - 0.535 ns
-     - 1.837 ns
-     - 0.411 to 0.422 ns
-     - 0.471 ns
+     - 1.327 to 1.900 ns
+     - 0.573 ns
+     - @SLOW_CLK@ ns
+     - 0.409 to 0.424 ns
+     - @SLOW_RING@ ns
    * - typical
-     - 0.839 to 1.148 ns
-     - 0.309 ns
-     - 1.196 ns
-     - 0.259 to 0.264 ns
-     - 0.302 ns
+     - 0.850 to 1.195 ns
+     - 0.345 ns
+     - @TYP_CLK@ ns
+     - 0.257 to 0.270 ns
+     - @TYP_RING@ ns
    * - fast
-     - 0.567 to 0.771 ns
-     - 0.204 ns
-     - 0.827 ns
-     - 0.174 to 0.177 ns
-     - 0.207 ns
+     - 0.565 to 0.791 ns
+     - 0.226 ns
+     - @FAST_CLK@ ns
+     - 0.172 to 0.180 ns
+     - @FAST_RING@ ns
 
 The earliest ``clk`` sinks are the SRAM clock pins, which lead the registers
-around them on purpose, by 0.351 to 0.448 ns (``make clock-report`` on the
+around them on purpose, by 0.375 to 0.460 ns (``make clock-report`` on the
 routed layout).
-The registers alone see ``clk`` at 1.699 to 1.971 ns at the slow corner, a
-skew of 0.272 ns (the same report, from the routed layout's stage log, late
+The registers alone see ``clk`` at 1.794 to 2.024 ns at the slow corner, a
+skew of 0.230 ns (the same report, from the routed layout's stage log, late
 arrival with the constraints' 5% derate and the port driver).
 
 The chip's clock tree must deliver ``clk`` to the block's pin earlier than to
@@ -397,9 +399,10 @@ A receiver on the divided clock can take it at any edge from edge 8 to edge
 7 of the next period, and must be placed in that window by the divider's
 phase.
 
-The clock-to-output times below run from the ``clk`` pin and come from the
-Liberty views, read with the static timing analyzer with ``clk`` driven by an
-``sg13g2_buf_4`` and 10 fF on each output.
+The clock-to-output times below run from the rising edge at the ``clk`` pin
+and come from the Liberty views, read with the static timing analyzer with
+``clk`` driven by an ``sg13g2_buf_4``, 10 fF on each output and no derate
+(``build/uacr/views/figures.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -407,11 +410,11 @@ Liberty views, read with the static timing analyzer with ``clk`` driven by an
    * - corner
      - ``dac_data`` and ``dac_strobe``
    * - slow
-     - 2.517 to 2.894 ns
+     - 2.336 to 2.766 ns
    * - typical
-     - 1.572 to 1.782 ns
+     - 1.454 to 1.696 ns
    * - fast
-     - 1.042 to 1.159 ns
+     - 0.952 to 1.089 ns
 
 These figures include the block's clock insertion delay.
 
@@ -487,10 +490,10 @@ Every path from it to a scan select or to the test enable of a clock gate is
 therefore timed against both budgets.
 A change at the ``ring_clk`` registers' mean arrival, which comes earlier,
 must reach the ``clk`` registers no sooner than their clock edge.
-The routed layout does not meet this yet.
-It was repaired while ``scan_en`` was held constant, and its paths from
-``scan_en`` fail hold in the shift mode by up to 0.268 ns, 9.100 ns in total
-(``build/uacr/views/uacr_shift.slack``, slow and fast corners).
+The block's own buffer tree for ``scan_en`` holds it back for that (chapter
+Clocks, resets and timing, section Scan enable), and every path from
+``scan_en`` meets setup and hold at every corner (``slack`` check of the
+sign-off run).
 
 The ports have these arcs in the models, at every corner.
 The reset pins' recovery and removal checks appear as setup and hold.
@@ -532,7 +535,8 @@ The setup and hold times of ``scan_en`` at the clock pins are given below
 for ideal edges at the pins, the larger of rise and fall (the first entry
 of each table of ``uacr_shift_<corner>.lib``).
 They count from the clock pin, so they include the block's clock insertion
-delay.
+delay, and the negative hold times are the delay of the ``scan_en`` tree
+beyond the clock's.
 
 .. list-table::
    :header-rows: 1
@@ -543,20 +547,20 @@ delay.
      - setup to ``ring_clk``
      - hold to ``ring_clk``
    * - slow
-     - 7.781 ns
-     - 0.578 ns
-     - 7.080 ns
-     - -4.874 ns
+     - 3.198 ns
+     - -0.765 ns
+     - 1.371 ns
+     - -0.844 ns
    * - typical
-     - 4.566 ns
-     - 0.414 ns
-     - 4.170 ns
-     - -2.789 ns
+     - 1.925 ns
+     - -0.439 ns
+     - 0.799 ns
+     - -0.478 ns
    * - fast
-     - 2.702 ns
-     - 0.311 ns
-     - 2.495 ns
-     - -1.705 ns
+     - 1.184 ns
+     - -0.275 ns
+     - 0.477 ns
+     - -0.279 ns
 
 There are nine chains, from ``scan_in[n]`` to ``scan_out[n]``.
 ``scan_chains.tsv`` gives every flop of each chain by its position, where
@@ -595,7 +599,7 @@ Metal1 to Metal5 and Via1 to Via4.
 Everything up to the contacts stays, and so do TopVia1 and TopMetal1, which
 hold the power grid and the block's supply pins.
 TopMetal2 belongs to the chip.
-The rows hold 130 groups of spare cells for such a fix (chapter Floorplan,
+The rows hold 128 groups of spare cells for such a fix (chapter Floorplan,
 section Spare cells), every register within 150 um of a complete group.
 
 The spares are found by name in the routed database, for example
@@ -615,8 +619,11 @@ that it uses from the tie nets to the design's nets, connects the outputs,
 and routes again only the nets that it touched.
 A spare flop is already on the free-running ``clk`` tree, and its SCD and SCE
 pins let the fix splice it into the nearest scan chain.
+Its SCE then goes on the nearest leaf net of the scan enable tree's ``clk``
+branch (``scan_enable_clk_0_<n>_net``), each of which drives at most seven
+loads, one below the fanout limit.
 It stays off the clock gates of release 1.2.
-Behind a gate whose enable a metal fix ties high, the 130 spare flops would
+Behind a gate whose enable a metal fix ties high, the 128 spare flops would
 save about 0.7 mW, but each would then need two changes before use, and a
 register that the fix adds to a gated group would still need its own gate.
 

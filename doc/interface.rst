@@ -170,13 +170,13 @@ timed with the func constraints, the slow corner's Liberty and its SPEF
      - 3
      - nand2, nor2, a21o, a22oi
      - 3, 5
-     - 1.317 (3.9)
+     - 1.248 (3.9)
    * - ``tx_data``
      - the writer's ``hold_data`` through its enable (32)
      - 1
      - a22oi
-     - 1, 3
-     - 2.679 (3.9)
+     - 1, 2
+     - 2.644 (3.9)
    * - ``frame_valid``
      - the loader's ``frame_ready``, ``pending``, ``word``,
        ``write_ptr``, ``discard``, ``ev_frame_short``, ``ev_frame_long``
@@ -184,15 +184,15 @@ timed with the func constraints, the slow corner's Liberty and its SPEF
      - 11
      - and2, and3, or2, nand2, nand2b, nand3, nor2, nor2b, nor3, xnor2,
        xor2, a21o, a21oi, a221oi, a22oi, o21ai
-     - 4, 3
-     - 0.568 (3.5)
+     - 3, 2
+     - 0.621 (3.5)
    * - ``frame_data``
      - the loader's ``input_data``, behind the clock gate that opens on a
        transfer (64)
      - 0
      -
      - 0, 2
-     - 2.890 (3.5)
+     - 2.877 (3.5)
    * - ``frame_last``
      - the loader's ``frame_ready``, ``pending``, ``word``,
        ``write_ptr``, ``discard``, ``ev_frame_short`` and
@@ -200,8 +200,8 @@ timed with the func constraints, the slow corner's Liberty and its SPEF
      - 10
      - and2, and3, nand2, nand3, nand3b, nor2, nor2b, nor3, xnor2, xor2,
        a21oi, a221oi, a22oi, o21ai
-     - 1, 3
-     - 1.421 (3.5)
+     - 1, 1
+     - 1.365 (3.5)
    * - ``ring_in``
      - the ring node's ``in_q``, ``mb_addr`` and ``mb_wdata`` through
        their enables, and ``idle_run_q`` and ``synced_q`` through the idle
@@ -209,64 +209,64 @@ timed with the func constraints, the slow corner's Liberty and its SPEF
      - 4
      - and3, nand2, nand4, nor2, nor2b, nor4, a21o, a22oi
      - 1, 2
-     - 26.825 (20)
+     - 26.887 (20)
    * - ``scan_in``
      - the first flop of each chain, at its scan data input (9)
      - 0
      -
      - 2, 2
-     - 1.495 (3.9)
+     - 1.600 (3.9)
    * - ``rst_n``
      - both flops of the core reset synchronizer, at their clear pins (2)
      - 0
      -
      - 0, 4
-     - 6.845 (7.891)
+     - 6.777 (7.891)
    * - ``ring_rst_n``
      - both flops of the ring reset synchronizer, at their clear pins (2)
      - 0
      -
-     - 0, 2
-     - 7.406 (7.891)
+     - 0, 1
+     - 7.508 (7.891)
    * - ``test_mode``
      - held at 0: the clear pins of 956 registers through the reset
        bypass multiplexers (one level), and the enables of three clock
        gates of the register file (959)
      - 7
      - mux2, nand2, nand2b, nand3b, nor3, nor4
-     - 0, 20
+     - 0, 41
      - not timed
    * - ``scan_en``
      - held at 0: the scan enable of 12,131 flops and 72 clock gates
        (12,203), and the gate of every ``scan_out``
      - 0
      -
-     - 0, 10
+     - 0, 8
      - not timed
    * - ``tx_ready``
      - the writer's ``tx_ready``
      - 0
      -
      - 0, 1
-     - 2.701 (3.9)
+     - 2.682 (3.9)
    * - ``frame_ready``
      - the loader's ``frame_ready``
      - 0
      -
      - 0, 1
-     - 2.830 (3.5)
+     - 2.713 (3.5)
    * - ``dac_data``, ``dac_strobe``
      - the combiners' ``dac_data`` and ``dac_strobe`` (129)
      - 0
      -
      - 0, 2
-     - 3.785 (2.8)
+     - 3.714 (2.8)
    * - ``ring_out``
      - the ring node's ``ring_out`` (8)
      - 0
      -
      - 0, 1
-     - 28.300 (20)
+     - 28.289 (20)
    * - ``scan_out``
      - held at 0: the last flop of each chain (9)
      - 1
@@ -290,8 +290,8 @@ and ``tx_data`` through its enable, have logic before their first register,
 so their setup time at the pin is that of the whole path and not of a flop.
 The chip must deliver them within their input delays (chapter Integration,
 Clocks), because the paths inside the block use the rest of the period.
-``frame_valid`` is the tightest, with 3.046 ns from the pin to
-``frame_ready`` and 0.568 ns of slack.
+``frame_valid`` is the tightest, with 2.998 ns from the pin to
+``frame_ready`` and 0.621 ns of slack.
 The timing models of the views are made from the same netlist and carry
 these paths as the ports' setup times.
 

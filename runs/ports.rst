@@ -28,12 +28,12 @@ that reaches nothing, and an untimed port.
 
 On the release 1.3 layout (``build/uacr/ports/groups.tsv``)::
 
-    ports: frame_last   input  logic 10, inverters 1, buffers 3, 18 registers, slack 1.421 ns
-    ports: frame_valid  input  logic 11, inverters 4, buffers 3, 20 registers, slack 0.568 ns
-    ports: ring_in      input  logic 4, inverters 1, buffers 2, 52 registers, slack 26.825 ns
-    ports: tx_valid     input  logic 3, inverters 3, buffers 5, 34 registers, slack 1.317 ns
-    ports: tx_data      input  logic 1, inverters 1, buffers 3, 32 registers, slack 2.679 ns
-    ports: frame_data   input  logic 0, inverters 0, buffers 2, 64 registers, slack 2.890 ns
+    ports: frame_last   input  logic 10, inverters 1, buffers 1, 18 registers, slack 1.365 ns
+    ports: frame_valid  input  logic 11, inverters 3, buffers 2, 20 registers, slack 0.621 ns
+    ports: ring_in      input  logic 4, inverters 1, buffers 2, 52 registers, slack 26.887 ns
+    ports: tx_valid     input  logic 3, inverters 3, buffers 5, 34 registers, slack 1.248 ns
+    ports: tx_data      input  logic 1, inverters 1, buffers 2, 32 registers, slack 2.644 ns
+    ports: frame_data   input  logic 0, inverters 0, buffers 2, 64 registers, slack 2.877 ns
 
 The old statement was wrong for more than ``frame_last``.
 ``frame_valid`` passes more logic (eleven levels) and has the least slack of
@@ -49,19 +49,19 @@ Faults
 layout, ``build/uacr/ports/faults``)::
 
     caught: bypass, frame_valid's row differs
-    frame_valid  20  ...  11  0.568
-    frame_valid  40  ...  11  0.048
+    frame_valid  20  ...  11  0.621
+    frame_valid  40  ...  11  -0.426
     caught: loop
     Error: port_report.tcl, 473 frame_last: loop through _123826_/Y (sg13g2_nor3_1)
     caught: open
     Error: port_report.tcl, 473 frame_last reaches no register, macro or port
     caught: liberty
-    Error: port_report.tcl, 473 frame_last: remap13850 (sg13g2_xnor2_1) has no Liberty cell, so its arcs are unknown
+    Error: port_report.tcl, 473 frame_last: _115583_ (sg13g2_xnor2_1) has no Liberty cell, so its arcs are unknown
     caught: untimed
     Error: port_report.tcl, 473 frame_last is not timed
 
 With the loader's ``input_store`` bypassed, ``frame_valid`` reaches the
-entry clock gates too, and its slack falls to 0.048 ns.
+entry clock gates too, and its slack falls to -0.426 ns.
 
 Not checked
 -----------

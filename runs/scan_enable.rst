@@ -48,7 +48,7 @@ Its loads are split by the clock of their register: 12,029 on ``clk``
 on ``ring_clk``.
 Each branch groups its loads by eight across the longer side of their box,
 drives each group from a buffer at its centre, and groups the buffers the
-same way up to one top buffer.
+same way up to one top buffer (seven loads to a leaf in release 1.3, below).
 An ``sg13g2_dlygate4sd3_1`` sits between the port buffer and the ``clk``
 branch.
 The cells are dont_touch, because in a first trial without it the repair
@@ -57,6 +57,9 @@ after the clock tree, in the func mode, took the tree apart and rebuilt
 The nets stay open to repair.
 The layout of commit 8c92ca7 met every ``scan_en`` hold, by 0.406 ns at the
 fast corner.
+The release 1.3 layout gives each leaf seven loads instead of eight (commit
+4726865), so that a metal fix can hang a spare flop's scan enable on any
+leaf.
 The chapter Clocks, resets and timing, section Scan enable, gives the
 derivation.
 
@@ -66,11 +69,11 @@ After
 On the release 1.3 layout (``build/uacr/scan_enable/slow.log`` and
 ``fast.log``)::
 
-    scan enable: slow hold from ring_clk to clk, fall: 1.188 ns at gen_lane[3].u_lane.gen_channel[1].result_q[29]$_DFF_P_/SCE
-    scan enable: fast hold from ring_clk to ring_clk, fall: 0.427 ns at u_ring_node.buffer_q[5][5]$_DFFE_PP_/SCE
-    scan enable: fast hold from ring_clk to clk, fall: 0.438 ns at gen_lane[3].u_lane.frame_data_l[61]$_DFF_P_/SCE
-    scan enable: slow insertion at the 12029 loads of the clk branch from 2.633 to 4.033 ns
-    scan enable: fast insertion at the 12029 loads of the clk branch from 1.063 to 1.583 ns
+    scan enable: slow hold from ring_clk to clk, fall: 1.093 ns at u_combiner_se.gen_channel[0].gen_part[1].arrival[33]$_DFF_P_/SCE
+    scan enable: fast hold from ring_clk to clk, fall: 0.387 ns at u_combiner_nw.gen_pair[1].gen_part[0].departure[23]$_DFF_P_/SCE
+    scan enable: fast hold from ring_clk to ring_clk, fall: 0.387 ns at u_ring_node.mb_wdata[6]$_DFFE_PP_/SCE
+    scan enable: slow insertion at the 12029 loads of the clk branch from 2.523 to 4.143 ns
+    scan enable: fast insertion at the 12029 loads of the clk branch from 1.002 to 1.615 ns
 
 .. list-table::
    :header-rows: 1
@@ -82,31 +85,31 @@ On the release 1.3 layout (``build/uacr/scan_enable/slow.log`` and
    * - worst ``scan_en`` setup slack, slow
      - untimed
      - +9.973 ns
-     - +14.025 ns
+     - +13.994 ns
    * - worst ``scan_en`` setup slack, fast
      - untimed
      - +15.696 ns
-     - +17.560 ns
+     - +17.600 ns
    * - worst ``scan_en`` hold slack, slow
      - untimed
      - -0.268 ns
-     - +1.188 ns
+     - +1.093 ns
    * - worst ``scan_en`` hold slack, fast
      - untimed
      - -0.203 ns
-     - +0.427 ns
+     - +0.387 ns
    * - buffers, inverters and delay cells on ``scan_en``
      - 
      - 2,276
-     - 1,756
+     - 2,003
    * - insertion at the loads, slow
      - 
      - 1.06 to 8.94 ns
-     - 1.23 to 4.03 ns
+     - 1.13 to 4.14 ns
    * - largest slew at a load, slow
      - 
      - 1.297 ns
-     - 0.936 ns
+     - 0.939 ns
 
 The setup slack is worst at ``scan_out``, whose output delay of 10 ns sits
 after the gate with ``scan_en``.
