@@ -269,8 +269,8 @@ The package step makes them again from the routed DEF and fails if they
 differ from the committed file.
 The block's own share of the static IR drop is 3% of the supply on each
 rail, counted from ideal supplies at the feed points.
-The sign-off run measured 0.187% (2.24 mV) on VDD and 0.226% (2.71 mV) on
-VSS (``ir`` check of ``report.json``), with 109.0 mW on the sustained
+The sign-off run measured 0.186% (2.23 mV) on VDD and 0.217% (2.60 mV) on
+VSS (``ir`` check of ``report.json``), with 109.4 mW on the sustained
 workload at the typical corner (``power`` check), which is about 91 mA at
 1.2 V.
 The chip's grid must bring every feed point within the chip's own drop budget
@@ -302,21 +302,21 @@ check of ``report.json``), from which the port budgets count.
    * - slow
      - 1.327 to 1.900 ns
      - 0.573 ns
-     - @SLOW_CLK@ ns
+     - 1.899 ns
      - 0.409 to 0.424 ns
-     - @SLOW_RING@ ns
+     - 0.459 ns
    * - typical
      - 0.850 to 1.195 ns
      - 0.345 ns
-     - @TYP_CLK@ ns
+     - 1.230 ns
      - 0.257 to 0.270 ns
-     - @TYP_RING@ ns
+     - 0.292 ns
    * - fast
      - 0.565 to 0.791 ns
      - 0.226 ns
-     - @FAST_CLK@ ns
+     - 0.845 ns
      - 0.172 to 0.180 ns
-     - @FAST_RING@ ns
+     - 0.200 ns
 
 The earliest ``clk`` sinks are the SRAM clock pins, which lead the registers
 around them on purpose, by 0.375 to 0.460 ns (``make clock-report`` on the
