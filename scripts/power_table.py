@@ -26,7 +26,7 @@ GATE_CELL = "sg13g2_slgcp_1"
 TREE_NAME = re.compile(r"^(clkbuf_|clkload|macro_clock_buffer_)")
 FILLER_CELL = re.compile(r"^sg13g2_(decap|fill)_\d+$")
 FLAT_NAME = re.compile(r"^(_\d+_|(rebuffer|fanout|max_cap|hold|load_slew|remap|input|output)\d+"
-                       r"|port_buffer_\d+|scan_out_gate_\d+|macro_diode_\d+)$")
+                       r"|port_buffer_\d+|scan_out_gate_\d+|macro_diode_\d+|ANTENNA_\d+|scan_enable_\w+)$")
 MACROS = {
     "RM_IHPSG13_1P_512x64_c2_bm_bist": "gain macros",
     "RM_IHPSG13_2P_256x32_c2_bm_bist": "history macros",
