@@ -300,3 +300,55 @@ fix.
      - 0
      -
      - ``extra_drc.rst``
+   * - release 1.2 layout with the shift constraints of release 1.3
+     - 910c4a7
+     - ``make scan-enable-report``; ``scan_en`` hold fails
+     - +0.141 (sign-off)
+     - 0
+     - -0.268 (slow), -0.203 (fast), ``scan_en``
+     - 319 tracks on 266 edges, reserve only
+     - 0
+     - 1.61
+     - ``scan_enable.rst``
+   * - scan enable tree, cells left to repair (trial, not kept)
+     - f9584e6
+     - ECO; repair took the tree apart
+     - +0.100 (flow)
+     - 0
+     - +0.062 (flow, fast); ``scan_en`` +0.164 (fast)
+     - not kept
+     - 0
+     -
+     - ``scan_enable.rst``
+   * - scan enable tree kept from repair
+     - f9584e6
+     - ECO; partial sign-off, electrical FAIL (three clock nets at fanout 9)
+     - +0.148 (flow), +0.221 (sign-off)
+     - 0
+     - +0.092 (flow), +0.080 (sign-off)
+     - not kept
+     - 0
+     - 1.61
+     - ``signoff.rst``, ``scan_enable.rst``
+   * - macro clock buffers below the fanout limit
+     - f9584e6
+     - ECO; sign-off crossings FAIL (reset pins in the shift mode), then
+       stopped when the tree changed
+     - +0.175 (flow)
+     - 0
+     - +0.094 (flow, fast)
+     - not kept
+     - 0
+     - 1.61
+     - ``signoff.rst``
+   * - release 1.3 layout, seven loads to a scan enable leaf, whole
+       sign-off with ``--record``, 8 threads
+     - f9584e6
+     - sign-off, PASS (30 checks); power 109.36 mW
+     - +0.157 (flow), +0.207 (sign-off)
+     - 0
+     - +0.062 (flow), +0.060 (sign-off); ``scan_en`` +0.387 (fast)
+     - 180 tracks on 150 edges, reserve only
+     - 0
+     - 1.62
+     - ``signoff.rst``, ``scan_enable.rst``, ``views.rst``

@@ -295,3 +295,70 @@ and ``MANIFEST.tsv`` in ``build/handoff`` (601 MB), ``spares.tsv`` with the
 1,950 spare instances among them, the manifest naming commit 6f3e874
 (clean) and this run's verdict, and the package's GDS being the file that
 the sign-off read (sha256 e711b948...).
+
+Release 1.3: scan_en timed, shift views
+---------------------------------------
+
+Three sign-off runs led to the record.
+
+A partial run, ``signoff run signoff/uacr.toml --only
+slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics -j 8``
+on the first layout with the scan enable tree (commit 8c92ca7), failed the
+electrical check on three clock tree nets:
+
+.. code-block:: text
+
+   fail fanout/func/slow_1p08V_125C: 3 pins over; worst clkbuf_4_2__f_clk/X 9 (at most 8), clkbuf_leaf_18_clk/X 9 (at most 8)
+
+The tree stage hangs each macro's clock buffer on a tree net by its arrival
+alone, and three of those nets already drove eight loads.
+Commit 9a31104 takes only a net below the fanout limit.
+The rest of that run passed, with setup +0.221 ns, hold +0.080 ns and the
+shift mode's port skew over 11,949 port registers (``scan_en``'s) within
+0.134 ns.
+
+The first ``--record`` run, on the layout of commit 9a31104, failed the
+crossings check after 263 s, and was stopped:
+
+.. code-block:: text
+
+   FAIL  crossings    8 of 9 items passed, 263 s
+           fail unlisted/shift: 959 crossings with no [[crossing]] entry: ring_rst_n (asynchronous) to u_ring_node.u_busy_sync.second_q (ring_clk), rst_n (asynchronous) to u_writer.u_reset.second_q (clk).
+
+With ``scan_en`` free, the check searches the shift mode in capture, where
+``test_mode`` passes each reset pin through the bypass multiplexers to the
+clears of its domain and to the three register-file clock gates that open
+in reset.
+The reset pins' entries, which name the synchronizers, do not cover that
+mode.
+Commit 5cabb68 adds an entry of scheme ``other`` for the shift mode with its
+reason, and ``--only crossings`` then passed (10 of 10).
+
+The second ``--record`` run, on the same layout, was stopped after 15
+minutes with every check so far passing, when the scan enable tree was
+given seven loads to a leaf for the spare flops (commit 4726865), which
+moves the layout.
+
+The third ``--record`` run, on the build of commit 4ff13fa at 8 threads, gave
+SIGNOFF PASS, 30 checks passed, frozen, rebuilt, levels and record not
+applicable, in 48 minutes.
+It wrote the new figures to ``runs/signoff.csv``: setup +0.206951 ns (slow
+corner), hold +0.060028 ns (the removal of ``ring_rst_n`` in the shift mode
+at the fast corner; +0.083 ns in the func mode), cell area 1.6159 mm2, wire
+length 6.1108 m, 84,614 synthesized cells, 17 exceptions and 64,568 timed
+endpoints (52,365 in release 1.2; the scan selects and test enables are the
+difference), and 109.36 mW on the sustained workload.
+The static IR drop was 0.186% (2.23 mV) on VDD and 0.217% (2.60 mV) on VSS,
+the clock slew 104.1 ps and the port skew 0.108 ns.
+
+.. code-block:: text
+
+   PASS  crossings    10 of 10 items passed, 304 s
+   PASS  slack        42 of 42 items passed, 392 s
+   PASS  power        4 of 4 items passed, 961 s
+   PASS  rtl          7 of 7 items passed, 1084 s
+           note: not a full proof: 1703 of 39802 compare points rest on 20000 random cycles
+   PASS  lvs          13 of 13 items passed, 1961 s
+   PASS  routing      6 of 6 items passed, 2833 s
+   PASS  faults       7 of 7 items passed, 37 s
+   SIGNOFF PASS uacr: 30 passed; not applicable: frozen, rebuilt, levels, record
