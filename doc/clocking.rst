@@ -453,13 +453,17 @@ With clusters within 60 um, edges at the kit's pace and drive 4 at least,
 the gated design needed 3,419 tree buffers; with these settings it needs
 2,488 when built, and the routed clock reaches the registers 1.70 to 1.97 ns after the
 port (runs, Power recovery, Clock tree).
+The release 1.3 layout, with the scan enable tree in the rows, has 2,391
+tree buffers on ``clk`` when built and a routed arrival of 1.79 to 2.02 ns
+(``make clock-report``).
 
 The macro clock pins are taken off the clock net while the tree is built.
 Each macro then gets a clock buffer in front of its pin edge, fed from the
 net of the tree whose arrival puts the macro pin 0.4 ns ahead of the mean
 arrival at the wrapper's registers.
 Only nets with no clock gate between them and the root are taken, so a macro
-is clocked in every cycle.
+is clocked in every cycle, and only nets that drive fewer than eight loads,
+the kit's fanout limit.
 Before the tree is built, each clock gate is moved to the centre of its
 registers, and the root buffer of the tree behind it next to the gate,
 because the gate's weak output cannot drive a long wire.

@@ -659,10 +659,11 @@ What the sign-off did not check
      - the IR check is static, with ideal supplies at the feed points
    * - the shift mode's function
      - the equivalence checks hold ``scan_en`` at 0, so the shift mode rests
-       on the scan shift simulation, and its clock-domain crossings were not
-       searched
+       on the scan shift simulation; its clock-domain crossings are searched
+       with ``scan_en`` at 0 (capture), and the reset pins' entry for that
+       mode is taken on its reason
    * - proof of the RTL
-     - 1,697 of 39,802 compare points of the routed netlist against the RTL, in
+     - 1,703 of 39,802 compare points of the routed netlist against the RTL, in
        the lanes' gain interpolation, rest on 20,000 random cycles instead
        of a proof
    * - surviving mutants

@@ -6,6 +6,253 @@ Each release of ``uacr`` is a signed-off layout of the block on IHP SG13G2 at
 by set, and the package that chip integration receives from it
 (``make handoff``, chapter Integration).
 
+Release 1.3
+-----------
+
+Release 1.3 is the block of release 1.2 with ``scan_en`` timed in the shift
+mode, timing views of the shift mode beside those of the func mode, and two
+findings of a reading of the release 1.2 RTL against the specification
+closed.
+It keeps release 1.2's outline, pins, spare reach, decap cells and clock
+tree plan.
+Nothing seen at a port in functional operation changed: every output set,
+the 264-cycle rate and the latency are those of release 1.2, and the sky130
+reference netlist, synthesized from the same RTL, matches the routed IHP
+netlist set for set.
+Release 1.2 is what commit 6ed92ea rebuilds.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - reason and result
+   * - ``scan_en`` timed in the shift mode (constraints, commit e0ce4c4)
+     - it was a case constant in both modes, so no path from it was timed;
+       it now has the scan pins' 0 to 10 ns budget on ``clk`` and on
+       ``ring_clk``, and the func mode keeps it at 0 (finding G4)
+   * - scan enable tree (flow, commits 8c92ca7 and 4726865)
+     - on the release 1.2 layout the new constraints showed hold misses of
+       up to 0.268 ns where ``scan_en`` changes at the ``ring_clk`` budget
+       and reaches ``clk`` registers; a tree by place with a branch for each
+       clock and a delay cell ahead of the ``clk`` branch now meets every
+       ``scan_en`` hold by 0.387 ns at the fast corner, and leaves one pin
+       free on each leaf for a spare flop (``runs/scan_enable.rst``)
+   * - macro clock buffers below the fanout limit (flow, commit 9a31104)
+     - the first layout with the tree hung three macro clock buffers on
+       tree nets that already drove eight loads, which the sign-off's
+       electrical check failed
+   * - reset pins' crossing in the shift mode (sign-off configuration)
+     - with ``scan_en`` free the crossings check searches the shift mode in
+       capture, where ``test_mode`` passes the reset pins straight to the
+       clears; a ``[[crossing]]`` entry for that mode lists them with the
+       reason
+   * - timing models of the shift mode (views, commit 37ab111)
+     - ``uacr_shift_<corner>.lib`` at each corner beside the func models,
+       each written in a session of its own; ``scan_en`` and ``scan_out``
+       have arcs in them (``runs/views.rst``)
+   * - model check (views)
+     - every timing model is timed against the block on the routed netlist
+       and SPEF with the same port constraints, and each port's figure must
+       agree within 10 ps; the release 1.3 models agree within 4.3 ps, and
+       ``make model-faults`` shows the check failing on three damaged
+       models; before, the models were only checked for their pin names
+   * - ``SET_COUNT`` (RTL, commit f9584e6)
+     - the term that skipped a set start in the first cycle after a fill
+       never acted in the twelve bench runs, checked by an assertion over
+       124 fills and 3,110 set starts, and was removed (finding S4,
+       ``runs/set_count.rst``)
+   * - logic at the ports (chapter Interface)
+     - the chapter said that every input enters a register at the block
+       edge; ``make port-report`` now gives each port's logic before its
+       first register from the routed netlist, and the chapter's table is
+       its result (finding S3, ``runs/ports.rst``)
+
+What it holds
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - source
+   * - RTL
+     - commit f9584e6, release 1.2's RTL without the first-period term of
+       ``SET_COUNT``
+   * - layout
+     - the flow of ``flow/``, ``constraints/`` and ``tools/`` as of commit
+       b2a0875, built from a clean checkout at 8 threads; the flow's last
+       change that moves the layout is commit 4726865 (seven loads to a
+       scan enable leaf)
+   * - sign-off run
+     - @RELEASE_RUN@
+   * - hand-off package
+     - @HANDOFF@
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Figures come from the record run (``signoff run signoff/uacr.toml
+--record`` on the build of commit 4ff13fa, ``runs/signoff.rst``), which the
+release run repeated figure for figure, unless the last column names another
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - target
+     - specification
+     - release 1.3
+     - run
+   * - output rate
+     - 264 cycles per output set
+     - 264
+     - bench ``workload``
+   * - latency, transmit handshake to strobe
+     - at most 552 cycles
+     - 524 worst, 261 best
+     - bench ``latency``
+   * - sky130 and IHP netlists bit-identical
+     - every output set of the sustained workload
+     - 290 of 290 sets equal (222 not zero)
+     - ``make match``
+   * - core clock, slow corner, 5% OCV, 240 ps
+     - 126.72 MHz (7.891 ns)
+     - setup slack +0.207 ns
+     - record run
+   * - hold at every corner, 50 ps
+     - not negative
+     - +0.060 ns (removal of ``ring_rst_n`` in the shift mode, fast
+       corner); +0.083 ns in the func mode
+     - record run
+   * - ring 20 MHz, scan shift 25 MHz
+     - as stated
+     - met; shift setup +6.863 ns, ``scan_en`` setup +13.994 ns and hold
+       +0.387 ns
+     - record run, ``make scan-enable-report``
+   * - port budgets (tx 3.9 ns, frame 3.5 ns, dac 2.8 ns, ring 20 ns)
+     - from the mean clock arrival
+     - met
+     - record run
+   * - power on the sustained workload, typical corner
+     - goal: at most 124.0 mW
+     - 109.36 mW
+     - record run
+   * - DAC output registers at their pins
+     - at the inner corner, beside the notch pins
+     - median 24.4 um, at most 35.9 um
+     - ``make dac-registers``
+   * - outline
+     - ``die_area_um2`` 5,779,170 to 5,779,180
+     - 5,779,176
+     - record run
+   * - static IR drop per rail
+     - 3% from the chip's feed points
+     - 0.186% (2.23 mV) on VDD, 0.217% (2.60 mV) on VSS
+     - record run
+   * - DRC and LVS, no waiver
+     - clean
+     - clean with the main deck; the kit's extra rules not run on this
+       layout; density rules not run
+     - record run
+   * - spare cells
+     - every register within 150 um of a complete group
+     - 128 groups, 136.4 um at most
+     - ``make spare-report``
+   * - cells
+     - at most 190,000 synthesized
+     - 84,614
+     - record run
+
+Release 1.2 against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - worst ``scan_en`` setup slack, slow corner
+     - untimed
+     - +13.994 ns
+   * - worst ``scan_en`` hold slack, fast corner
+     - untimed (-0.203 ns on the 1.2 layout with the 1.3 constraints)
+     - +0.387 ns
+   * - timing models
+     - func mode, three corners, pin names checked
+     - func and shift modes, three corners each, every port's figures
+       checked against the block within 10 ps (worst 4.3 ps)
+   * - timed endpoints
+     - 52,365
+     - 64,568
+   * - setup slack, slow corner
+     - +0.141 ns
+     - +0.207 ns
+   * - hold slack, any corner and mode
+     - +0.083 ns
+     - +0.060 ns (+0.083 ns in the func mode)
+   * - power on the sustained workload
+     - 109.02 mW
+     - 109.36 mW
+   * - synthesized cells, placed cells
+     - 84,665, about 101,500
+     - 84,614, 102,215
+   * - standard-cell area
+     - 1.612 mm2
+     - 1.616 mm2
+   * - clock insertion at the registers, slow corner
+     - 1.70 to 1.97 ns
+     - 1.79 to 2.02 ns
+   * - global route over the router's reserve
+     - 319 tracks on 266 edges
+     - 180 tracks on 150 edges
+   * - ``make ci`` in the release run's fresh clone
+     - 951 s
+     - @CI_TIME@
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The open items of release 1.2 stand, with these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state in release 1.3
+   * - ``scan_en`` timing
+     - closed: timed in the shift mode at every corner, both edges, against
+       both clocks' budgets
+   * - setup slack
+     - closed: +0.207 ns, above release 1.0's +0.177 ns; what took release
+       1.2 to +0.141 ns was still not traced
+   * - global-route reserve
+     - 180 tracks over the router's reserve on 150 edges, none over the
+       physical capacity; detailed routing is clean
+   * - proof of the RTL
+     - 1,703 of 39,802 compare points rest on 20,000 random cycles
+   * - clock insertion delay
+     - 1.79 to 2.02 ns at the registers, against 1.70 to 1.97 ns in
+       release 1.2; the tree builder met the scan enable tree's cells in
+       the rows, and the change was not traced further
+   * - the kit's extra DRC rules
+     - run on the release 1.2 layout only (``runs/extra_drc.rst``); not run
+       on this layout, whose change from release 1.2 is the scan enable
+       tree and the placement that followed it
+   * - the shift mode's crossings
+     - searched in capture; the reset pins' entry for that mode is taken
+       on its reason and not verified by the check
+   * - ``SET_COUNT``'s term
+     - shown dead by an assertion over the bench's runs, not proved
+
 Release 1.2
 -----------
 
