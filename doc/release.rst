@@ -89,9 +89,16 @@ What it holds
        change that moves the layout is commit 4726865 (seven loads to a
        scan enable leaf)
    * - sign-off run
-     - @RELEASE_RUN@
+     - ``make signoff`` as one command in a fresh clone of commit b2a0875
+       with an empty ``build/``: it rebuilt everything, ran ``make ci`` in
+       about 969 s, and ``signoff run signoff/uacr.toml --release`` gave
+       SIGNOFF PASS, 31 checks passed, goals 6 of 6, faults 10 of 10 and
+       record 17 of 17, in 66 minutes in all; its routed DEF is the record
+       build's, byte for byte (``runs/signoff.rst``)
    * - hand-off package
-     - @HANDOFF@
+     - ``make handoff`` in the same clone: 21 files and ``MANIFEST.tsv``,
+       588 MB, with the six timing models, the manifest naming commit
+       b2a0875 (clean checkout) and the sign-off verdict PASS
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
@@ -157,9 +164,9 @@ run.
      - record run
    * - DRC and LVS, no waiver
      - clean
-     - clean with the main deck; the kit's extra rules not run on this
-       layout; density rules not run
-     - record run
+     - clean with the main deck; the kit's extra rules clean when run
+       apart on the same layout; density rules not run
+     - record run, ``runs/extra_drc.rst``
    * - spare cells
      - every register within 150 um of a complete group
      - 128 groups, 136.4 um at most
@@ -215,7 +222,7 @@ Release 1.2 against release 1.3
      - 180 tracks on 150 edges
    * - ``make ci`` in the release run's fresh clone
      - 951 s
-     - @CI_TIME@
+     - about 969 s
 
 What stays open
 ~~~~~~~~~~~~~~~
@@ -244,9 +251,9 @@ The open items of release 1.2 stand, with these changes:
        release 1.2; the tree builder met the scan enable tree's cells in
        the rows, and the change was not traced further
    * - the kit's extra DRC rules
-     - run on the release 1.2 layout only (``runs/extra_drc.rst``); not run
-       on this layout, whose change from release 1.2 is the scan enable
-       tree and the placement that followed it
+     - not run by the sign-off; run apart on the record build's GDS, which
+       holds the package's layout (``strmcmp``): PASS
+       (``runs/extra_drc.rst``)
    * - the shift mode's crossings
      - searched in capture; the reset pins' entry for that mode is taken
        on its reason and not verified by the check

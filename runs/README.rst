@@ -352,3 +352,24 @@ fix.
      - 0
      - 1.62
      - ``signoff.rst``, ``scan_enable.rst``, ``views.rst``
+   * - release 1.3: ``make signoff`` in a fresh clone, then ``make handoff``
+     - f9584e6
+     - sign-off with the release bars, PASS (31 checks, goals 6 of 6,
+       faults 10 of 10, record 17 of 17)
+     - +0.157 (flow), +0.207 (sign-off)
+     - 0
+     - +0.062 (flow), +0.060 (sign-off)
+     - 180 tracks on 150 edges, reserve only
+     - 0
+     - 1.62
+     - ``signoff.rst``, ``ci.rst``
+   * - the kit's extra DRC rules on the 1.3 layout
+     - f9584e6
+     - DRC, PASS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``extra_drc.rst``

@@ -154,3 +154,16 @@ A fresh clone of commit a22b077, which changes only documents, runs,
 The sign-off's ``eco_without_hold_repair`` fault, which calls ``make
 flow-gate`` and so the layout report, was caught in the faults check of the
 release 1.2 record run.
+
+Release 1.3
+-----------
+
+``make ci`` is unchanged in its targets: the scan enable report, the port
+report and the model check run in ``make signoff`` and ``make views``, not in
+CI.
+In the release run, a fresh clone of commit b2a0875 with an empty
+``build/``, the ``make ci`` part of ``make signoff`` ran from 09:59:19 to
+10:15:28 by the file times of its clone (about 969 s, 16 minutes), at 8
+threads, with the kit's extra DRC rules running beside it on the same
+machine from 10:01.
+Its routed DEF is the record build's, byte for byte.

@@ -66,3 +66,16 @@ It ran beside the fresh clone's ``make signoff`` on the same machine.
 The package's GDS of the release clone (sha256 e711b948...) has another
 sha256, and KLayout's ``strmcmp`` finds no difference between the two
 layouts, so the result holds for the package's GDS.
+
+Release 1.3, with the scan enable tree, was checked the same way on the GDS
+of the record build (sha256 1720e393...):
+
+.. code-block:: text
+
+   signoff run signoff/uacr_extra_drc.toml --only drc -D layout=build/uacr --out build/signoff/extra-drc-13
+
+   PASS  drc          3 of 3 items passed, 4276 s
+           note: density was not checked
+
+The release clone's GDS, the package's (sha256 604865a5...), differs in its
+sha256, and ``strmcmp`` finds no difference between the two files.

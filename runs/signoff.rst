@@ -362,3 +362,68 @@ the clock slew 104.1 ps and the port skew 0.108 ns.
    PASS  routing      6 of 6 items passed, 2833 s
    PASS  faults       7 of 7 items passed, 37 s
    SIGNOFF PASS uacr: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Release 1.3 run from a fresh clone
+----------------------------------
+
+A fresh clone of commit b2a0875, with an empty ``build/`` and the same lock,
+ran ``make signoff`` as one command at the pinned 8 threads, from 09:59:19
+to 11:04:55 (66 minutes), and it exited 0.
+``make ci`` took about 969 s of it (``ci.rst``), and the clone's routed DEF
+is the record build's, byte for byte.
+Its end:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2053 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 47 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS uacr: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check found the 15 recorded figures equal (setup +0.20695 ns,
+hold +0.060028 ns, 109.36 mW), and the faults check caught all ten planted
+faults, the three release-only ones among them.
+``make handoff`` then ran in the same clone and exited 0 in 21 s: 21 files
+and ``MANIFEST.tsv`` in ``build/handoff`` (588 MB), the six timing models
+among them, the manifest naming commit b2a0875 (clean) and this run's
+verdict.
+The manifest notes that the sign-off records no sha256 of the views it
+does not read (LEF, netlist, models, SPEF, SDC and the match files).
+
+Release 1.2 against release 1.3
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - ``scan_en`` setup slack, slow and fast
+     - untimed
+     - +13.994 ns, +17.600 ns
+   * - ``scan_en`` hold slack, slow and fast
+     - untimed
+     - +1.093 ns, +0.387 ns
+   * - timing models
+     - 3 (func), pin names checked
+     - 6 (func and shift), within 4.3 ps of the block
+   * - setup slack, sign-off
+     - +0.141 ns
+     - +0.207 ns
+   * - hold slack, sign-off
+     - +0.083 ns
+     - +0.060 ns
+   * - power, sustained workload
+     - 109.02 mW
+     - 109.36 mW
+   * - synthesized cells
+     - 84,665
+     - 84,614
+   * - standard-cell area
+     - 1.6124 mm2
+     - 1.6159 mm2
+   * - ``make ci`` in the release clone
+     - 951 s
+     - about 969 s
