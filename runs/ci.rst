@@ -167,3 +167,6 @@ In the release run, a fresh clone of commit b2a0875 with an empty
 threads, with the kit's extra DRC rules running beside it on the same
 machine from 10:01.
 Its routed DEF is the record build's, byte for byte.
+A fresh clone of commit 3370b41, which changes only documents, runs and
+``scripts/power_table.py`` after b2a0875, then ran ``.ci/run`` with an
+empty ``HOME``: ``ci: passed`` after about 17 minutes (12:44 to 13:01).
