@@ -461,15 +461,16 @@ A reset of one domain alone leaves the other working.
        after ``ring_rst_n`` rises (the first, in ``test_mode``).
 
 The ring's host must keep three conditions.
-It leaves idle bytes between packets, since a response is inserted only in
-their place.
+It leaves idle bytes between packets, since only idle bytes and requests for
+the block take back the delay that an inserted response adds to the bytes
+behind it, and a response waits until that delay is gone.
 It waits for the response to each request before it sends the next request
 for the block, because a request that arrives while one is pending is
 dropped without a response.
-After a response time-out it sends at least five idle bytes before its next
-packet, because the time-out may come from a ring reset of the block alone,
-after which the node decodes nothing until it has seen five consecutive
-idle bytes.
+After a response time-out it sends at least five bytes of 0x00 before its
+next packet, because the time-out may come from a ring reset of the block
+alone, after which the node decodes nothing until it has seen five
+consecutive bytes of 0x00.
 A packet that arrives before that is lost.
 
 Test

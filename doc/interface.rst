@@ -488,7 +488,9 @@ Register ring
 -------------
 
 The ring is a byte-wide daisy chain on ``ring_clk``.
-Between packets it carries idle bytes (0x00).
+In this section and in the ring's reset sections, edges and cycles are those
+of ``ring_clk``.
+Between packets the ring carries idle bytes (0x00).
 A packet is six bytes:
 
 .. list-table::
@@ -506,34 +508,154 @@ A packet is six bytes:
      - data, least significant byte first
 
 The block's node address is the parameter ``RING_NODE`` (default 1).
-A request (bit 6 low) with the block's node address is taken off the ring:
-idle bytes leave in its place, and the block answers it with one response
-packet carrying the same write bit and node address.
-Every other packet, and the block's own responses, pass downstream unchanged.
+A request (bit 6 low) with the block's node address is taken off the ring,
+and the block answers it with one response packet carrying the same write
+bit and node address.
+Every other packet passes downstream unchanged, responses with the block's
+address among them.
 Status 0x00 means done; a read response then carries the register value, and
 a write response carries zero.
 Status 0x01 means that the core was in reset or met a reset, and the request
 was not carried out after that reset.
 Status 0x01 responses carry zero data.
-A request is pending from its header until the last byte of its response has
-left, and a request for the block that arrives while one is pending is taken
-off the ring and dropped without a response, so the host must wait for each
-response.
 
-Forwarded bytes leave ``ring_out`` three ``ring_clk`` cycles after they enter
-``ring_in``.
-A response is inserted only between packets, when the buffer below is empty
-and the next byte is idle or a header.
-Bytes that arrive while it is being sent wait in a six-byte buffer, and idle
-bytes that arrive while the buffer holds bytes are dropped, so the delay that a
-response adds is absorbed by later idle bytes.
+Kinds of byte
+~~~~~~~~~~~~~
+
+The node sorts every byte that it samples from ``ring_in`` by its place in
+the byte stream.
+A byte between packets with bit 7 set is a header, and the five bytes that
+follow it belong to its packet whatever their values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - kind
+     - bytes
+   * - idle
+     - a byte between packets with bit 7 clear; normally 0x00, but any such
+       value is treated alike and, where it is forwarded, leaves unchanged
+   * - forwarded
+     - the header and bytes 1 to 5 of every packet that is not a request for
+       the block
+   * - taken off
+     - the header and bytes 1 to 5 of a request for the block, whether it is
+       served or dropped
+   * - unsynchronized
+     - every byte that arrives after a ring reset until the node is
+       synchronized (see Ring resynchronization); these are not sorted
+
+Forwarding
+~~~~~~~~~~
+
+The byte that is on ``ring_in`` in cycle c has ``ring_out`` in cycle c+3 as
+its slot.
+When the node is not sending a response and holds no buffered byte, every
+byte leaves in its own slot: idle and forwarded bytes unchanged, taken-off
+and unsynchronized bytes as 0x00.
+A response is inserted in a slot, and its six bytes leave in that cycle and
+the five that follow.
+Forwarded bytes that arrive meanwhile wait in a buffer of six bytes and leave
+later, in arrival order.
+The node's added delay d is the number of response and buffered bytes that
+are still to leave when a byte reaches its slot, counting the one that takes
+that slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 33 24 24
+
+   * - byte on ``ring_in`` in cycle c
+     - no response, buffer empty (d = 0)
+     - response being sent
+     - buffer holding bytes, no response
+   * - idle
+     - leaves in cycle c+3; with a response ready, dropped, and the
+       response starts in its slot (d becomes 5)
+     - dropped, d falls by 1
+     - dropped, d falls by 1
+   * - forwarded header
+     - leaves in cycle c+3; with a response ready, buffered, leaves in cycle
+       c+9, and the response starts in its slot (d becomes 6)
+     - buffered, leaves in cycle c+3+d
+     - buffered, leaves in cycle c+3+d
+   * - forwarded byte 1 to 5
+     - leaves in cycle c+3; a ready response waits
+     - buffered, leaves in cycle c+3+d
+     - buffered, leaves in cycle c+3+d
+   * - taken off
+     - 0x00 in cycle c+3; with a response ready, dropped, and the response
+       starts in its slot (d becomes 5)
+     - dropped, d falls by 1
+     - dropped, d falls by 1
+   * - unsynchronized
+     - 0x00 in cycle c+3
+     - does not occur
+     - does not occur
+
+With d above zero, the slot carries the next byte of the response while one
+is being sent, and the oldest buffered byte otherwise.
+A forwarded byte leaves d as it is, because one byte enters the buffer as one
+leaves.
+A response that is ready starts only in the slot of a byte that arrives with
+d = 0, so it never splits a forwarded packet and never starts while the
+buffer holds bytes.
+The buffer gains a byte only in the six slots of a response, and a response
+starts only with the buffer empty, so it never holds more than six.
+It is full at six after a response that started at a forwarded header and
+met bytes 1 to 5 of that packet.
+It then stays full while forwarded bytes arrive, and each idle or taken-off
+byte takes one out.
+A ring reset empties the buffer and ends a response, so unsynchronized bytes
+always arrive with d = 0.
+
+A response thus adds six cycles to the delay of the forwarded bytes behind
+it, and every idle or taken-off byte from its first slot on takes one cycle
+back until d is zero.
+For example, a response that starts in the slot of an idle byte and is
+followed by five idle bytes leaves d at zero by its last byte, and a packet
+that arrives after those idle bytes keeps the delay of three cycles.
+Under traffic with no idle bytes at all, d never falls and no further
+response can start, so the ring's host must leave idle bytes between
+packets.
+
+Requests and responses
+~~~~~~~~~~~~~~~~~~~~~~
+
+A request for the block is pending from its header until the last byte of
+its response is on ``ring_out``.
+A header for the block that is sampled before the edge at which that byte
+appears on ``ring_out`` is taken off and dropped without a response, so the
+host must wait for each response.
+A header sampled at that edge or later is served.
+
+The core's acknowledge and its reset status reach the node through two-flop
+synchronizers, and a value that the first flop samples at edge e is seen by
+the node from edge e+1.
+Let the last byte of a served request be on ``ring_in`` in cycle L.
+The node passes the request to the core at edge L+2.
+The response is ready from edge A+2, where A is the first edge that samples
+the acknowledge high, and it carries the word that the core returns with the
+acknowledge.
+If the node sees the reset status in cycle L+1, the response (status 0x01)
+is ready from edge L+2 instead, and no request reaches the core.
+If the first flop samples the status high for the first time at an edge S
+from L+1 up to A, the node drops the request, and the response (status 0x01)
+is ready from edge S+2.
+A response that is ready from edge R can start in ``ring_out`` cycle R+1 at
+the earliest, which for status 0x01 at edge L+2 is the slot of the request's
+own last byte.
+In the block the core acknowledges a request that it can serve at once within
+five ``clk`` cycles (39.5 ns), so A is normally edge L+3.
+If the node still sees the previous request's acknowledge high in cycle L+1,
+it passes the request on at the edge after the first cycle in which it sees
+the acknowledge low.
+
 A write request is carried out in the core within one ``ring_clk`` cycle and
 six ``clk`` cycles after the ``ring_clk`` edge that samples its last byte from
 ``ring_in``, unless the core is busy with the earlier commit (see
 PATH_COMMIT) or in reset.
-Under traffic with no idle bytes at all, the delay of an inserted response is
-never absorbed and no further response can be inserted, so the ring's host
-must leave idle bytes between packets.
 
 Registers
 ---------
@@ -709,14 +831,17 @@ ends, which is longer than three ring periods.
 Ring reset
 ~~~~~~~~~~
 
-While ``ring_rst_n`` is low, ``ring_out`` is zero and no packet is forwarded
-or answered.
+``ring_out`` falls to zero as soon as ``ring_rst_n`` falls, without waiting
+for an edge, and no packet is forwarded or answered while it is low.
+After the release ``ring_out`` stays zero up to the slot of the first byte
+that arrives once the node is synchronized.
 A reset that is asserted while a packet is leaving ``ring_out`` cuts it, and
 the rest of the packet leaves as zero bytes, which the next node takes as
 data.
 A cut request is therefore carried out downstream with zero bytes in place of
 the missing ones, and a cut response reaches the host as a shorter value with
 status done.
+Forwarded bytes that wait in the buffer are lost with it.
 A request for the block that was pending is lost: its response is never sent,
 or is cut as above if it had started.
 A write that the core had already taken is completed in the core, and the
@@ -753,7 +878,7 @@ A ring reset of the block alone can end while a packet is passing, and the
 byte that follows may be a payload byte equal to a header.
 After its ring reset the node therefore decodes nothing and sends an idle
 byte in place of every byte that arrives, until it has seen five consecutive
-idle bytes on ``ring_in``.
+bytes of 0x00 on ``ring_in``.
 From the next byte on it forwards and decodes as usual.
 The count starts with the byte sampled at the third ``ring_clk`` rising edge
 after ``ring_rst_n`` rises (the first, in ``test_mode``), which is the first
@@ -775,7 +900,7 @@ bit 7 set as a header of its own.
 
 The host cannot know that the block's ring domain alone was reset, and sees
 it only as a request without a response.
-After a response time-out it must send at least five idle bytes before its
+After a response time-out it must send at least five bytes of 0x00 before its
 next packet.
 A host that leaves a single idle byte between packets would otherwise keep a
 freshly reset node from synchronizing.
