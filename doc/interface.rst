@@ -559,8 +559,10 @@ the five that follow.
 Forwarded bytes that arrive meanwhile wait in a buffer of six bytes and leave
 later, in arrival order.
 The node's added delay d is the number of response and buffered bytes that
-are still to leave when a byte reaches its slot, counting the one that takes
-that slot.
+a byte finds still to leave when it reaches its slot, counting the one that
+takes that slot.
+Where the table below changes d, it gives the value that the next byte
+finds.
 
 .. list-table::
    :header-rows: 1
@@ -634,15 +636,23 @@ The core's acknowledge and its reset status reach the node through two-flop
 synchronizers, and a value that the first flop samples at edge e is seen by
 the node from edge e+1.
 Let the last byte of a served request be on ``ring_in`` in cycle L.
-The node passes the request to the core at edge L+2.
+The node passes the request to the core at edge L+2, with a bundle that
+holds the write bit, the register address and the four data bytes, for a read
+as well.
+The bundle is loaded as the request's bytes arrive, from the edge after the
+header is sampled, and it is kept until the next served request's bytes
+arrive, including a request that is answered with status 0x01.
 The response is ready from edge A+2, where A is the first edge that samples
 the acknowledge high, and it carries the word that the core returns with the
 acknowledge.
+The request to the core falls at that edge.
 If the node sees the reset status in cycle L+1, the response (status 0x01)
 is ready from edge L+2 instead, and no request reaches the core.
 If the first flop samples the status high for the first time at an edge S
-from L+1 up to A, the node drops the request, and the response (status 0x01)
-is ready from edge S+2.
+from L+1 on, and no later than A, the node ends the request, and
+the response (status 0x01) is ready from edge S+2.
+A request that reached the core at edge S+1 or earlier falls at that edge,
+and one that had not reached it by then never does.
 A response that is ready from edge R can start in ``ring_out`` cycle R+1 at
 the earliest, which for status 0x01 at edge L+2 is the slot of the request's
 own last byte.
@@ -844,6 +854,7 @@ status done.
 Forwarded bytes that wait in the buffer are lost with it.
 A request for the block that was pending is lost: its response is never sent,
 or is cut as above if it had started.
+The request to the core falls with ``ring_out``.
 A write that the core had already taken is completed in the core, and the
 core's side of the mailbox returns to idle once it has seen the request
 fall.
