@@ -498,7 +498,7 @@ function:
 # every landing: the RTL checks, then the flow at full size as far as it goes, its netlist's equivalence, the
 # routed layout's slack, router violations, placement legality, supply grid and unrouted nets (flow-gate), the
 # constraints on the placed layout and the floorplan targets
-ci: tools-present function regfile-bench equiv-synth check-kits match xcheck match-faults flow-gate clock-report spare-report dac-registers check-floorplan early scan-sim equiv-placed scan-faults
+ci: tools-present function regfile-bench ring-bench equiv-synth check-kits match xcheck match-faults flow-gate clock-report spare-report dac-registers check-floorplan early scan-sim equiv-placed scan-faults
 
 # reference match, kit check and four-state check
 include tools/match.mk

@@ -21,6 +21,12 @@ For release 1.3 the RTL of release 1.2 was read against the specification,
 the interface and clocking chapters and the gating change, with the ordinary,
 limit, error and reset cases worked through it.
 It showed no functional fault, and its two findings are the rows S3 and S4.
+For release 1.3.1 the RTL of release 1.3 was read at its limits, errors and
+mode changes: each reset alone in mid-traffic and the first access after it,
+the ring's error cases, the loader's frame errors and back-pressure, the
+tracker at 2% either way and at the bank rotation's wrap, the writer's
+underrun, the combiner's saturation, and ``test_mode`` and ``scan_en`` at 0.
+It found no functional fault, and its one finding is the row S5.
 
 .. list-table::
    :header-rows: 1
@@ -297,3 +303,23 @@ It showed no functional fault, and its two findings are the rows S3 and S4.
      - bench run of every test with the assertion, and the same runs on a
        copy with the term always active, where the assertion fired in every
        run (runs, Set count)
+   * - S5
+     - The chapter Interface, section Register ring, said that bytes arriving
+       during an inserted response wait in the buffer and that idle bytes are
+       dropped only while the buffer holds bytes. The node drops idle and
+       taken-off bytes during the response too. With a core that answers in
+       one cycle, 8 idle bytes, the read request 0x81 0x10 00 00 00 00, 11
+       idle bytes and a packet 0x82 5A 5B 5C 5D 5E for another node, the
+       idle bytes that arrive while the response is sent are dropped and the
+       packet keeps its delay of three cycles. A copy of the node built to
+       the text delays it by two more cycles.
+     - documentation; seen at ``ring_out``
+     - The forwarding rules are written from the RTL for every kind of byte
+       in each of the node's states, with the added delay that results, and
+       the pending rule and the response times are given to the edge. The
+       RTL is unchanged, because the port behaviour must stay that of the
+       sky130 part.
+     - ``make ring-bench``: the node alone against a model of the chapter,
+       byte for byte, in the failing case and the forwarding, pending,
+       buffer, reset and status cases; the faults ``ring_idle_buffered``
+       (the old rule) and ``ring_pending_early`` make it fail

@@ -209,3 +209,13 @@ needs = ["build/uacr/pnr/5_3_eco.odb", "build/uacr/pnr/5_3_eco_slow.spef", "buil
 patch = "tests/faults/regfile_w1c_wins.patch"
 command = "make regfile-bench"
 says = "REGFILE FAIL"
+
+[[fault]]
+patch = "tests/faults/ring_idle_buffered.patch"
+command = "make ring-bench"
+says = "RING FAIL"
+
+[[fault]]
+patch = "tests/faults/ring_pending_early.patch"
+command = "make ring-bench"
+says = "RING FAIL"
