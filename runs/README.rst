@@ -373,3 +373,14 @@ fix.
      - 0
      -
      - ``extra_drc.rst``
+   * - ring node unit bench against the rewritten Register ring rules,
+       and its two faults
+     - f9584e6
+     - unit bench, RING PASS (1,421 bytes); both faults fail it
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ring_bench.rst``
