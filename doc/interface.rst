@@ -600,9 +600,9 @@ With d above zero, the slot carries the next byte of the response while one
 is being sent, and the oldest buffered byte otherwise.
 A forwarded byte leaves d as it is, because one byte enters the buffer as one
 leaves.
-A response that is ready starts only in the slot of a byte that arrives with
-d = 0, so it never splits a forwarded packet and never starts while the
-buffer holds bytes.
+A ready response starts only in the slot of a byte that arrives with d = 0
+and is not byte 1 to 5 of a forwarded packet, so it never splits a packet
+and never starts while the buffer holds bytes.
 The buffer gains a byte only in the six slots of a response, and a response
 starts only with the buffer empty, so it never holds more than six.
 It is full at six after a response that started at a forwarded header and
