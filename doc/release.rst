@@ -6,6 +6,188 @@ Each release of ``uacr`` is a signed-off layout of the block on IHP SG13G2 at
 by set, and the package that chip integration receives from it
 (``make handoff``, chapter Integration).
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3 with the interface chapter's rules for the
+ring node's forwarding written exactly from the RTL, and a unit bench of the
+node that checks them byte for byte.
+The RTL, constraints and flow are those of release 1.3, so the layout is
+release 1.3's: the routed DEF of the release run below equals, byte for
+byte, the one of release 1.3's release run (``cmp`` of the two
+``5_3_eco.def`` files), and ``strmcmp`` finds the two GDS files equal.
+Nothing seen at a port changed, and the sky130 reference netlist still
+matches the routed IHP netlist set for set.
+Release 1.3 is what commit c1a24d5 rebuilds.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - reason and result
+   * - forwarding rules (chapter Interface, section Register ring,
+       commits d5ec50d, 46f24c4 and 1ab0529)
+     - the text said that bytes arriving during an inserted response wait
+       in the buffer, but the node drops idle and taken-off bytes then, so
+       a packet behind a response was predicted later than it leaves
+       (finding S5); the section now gives, for every kind of byte in each
+       of the node's states, where it leaves and the added delay that
+       results, the pending rule to the edge, when a response is ready and
+       when the request to the core rises and falls
+   * - ring reset and host conditions (chapters Interface and Integration)
+     - the reset empties the buffer and drops the request to the core at
+       once; resynchronization needs five bytes of 0x00, which the text
+       had called idle bytes, a name that now covers every byte between
+       packets with bit 7 clear
+   * - ring node unit bench (``make ring-bench``, in ``make ci``)
+     - the node, its reset synchronizer and a core model, with ``ring_out``,
+       the request to the core and its bundle predicted every cycle from
+       the chapter in twelve cases: 1,421 bytes compared, RING PASS
+       (``runs/ring_bench.rst``)
+   * - two faults for the bench (sign-off configuration)
+     - a node that buffers idle bytes during a response, as the old text
+       read, and one whose pending time ends a cycle early; the bench fails
+       on both, and the faults check now plants twelve faults
+   * - design review row S5
+     - the failing case, its severity (documentation, seen at
+       ``ring_out``), the fix and the bench that covers it
+
+What it holds
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - source
+   * - RTL
+     - commit f9584e6, release 1.3's RTL, unchanged
+   * - layout
+     - the flow of ``flow/``, ``constraints/`` and ``tools/`` as of commit
+       d141b70, built from a clean checkout at 8 threads; it is release
+       1.3's flow, and its last change that moves the layout is still
+       commit 4726865
+   * - sign-off run
+     - ``make signoff`` as one command in a fresh clone of commit d141b70
+       with an empty ``build/``: it rebuilt everything, ran ``make ci`` in about 933 s, and ``signoff run
+       signoff/uacr.toml --release`` gave SIGNOFF PASS, 31 checks passed,
+       goals 6 of 6, faults 12 of 12 and record 17 of 17, in 63 minutes in
+       all; its routed DEF is release 1.3's, byte for byte
+       (``runs/signoff.rst``)
+   * - hand-off package
+     - ``make handoff`` in the same clone: 21 files and ``MANIFEST.tsv``,
+       588 MB, with the six timing models, the manifest naming commit
+       d141b70 (clean checkout) and the sign-off verdict PASS
+
+Later commits change only documents and run records.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+The figures come from the release run, whose record check found its
+figures within 2% of the record run of release 1.3 (``runs/signoff.csv``),
+unless the last column names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - target
+     - specification
+     - release 1.3.1
+     - run
+   * - output rate
+     - 264 cycles per output set
+     - 264
+     - bench ``workload`` in the release run
+   * - latency, transmit handshake to strobe
+     - at most 552 cycles
+     - 524 worst
+     - bench ``latency`` in the release run
+   * - sky130 and IHP netlists bit-identical
+     - every output set of the sustained workload
+     - 290 of 290 sets equal (222 not zero)
+     - ``make match`` in the release run
+   * - core clock, slow corner, 5% OCV, 240 ps
+     - 126.72 MHz (7.891 ns)
+     - setup slack +0.207 ns
+     - release run
+   * - hold at every corner, 50 ps
+     - not negative
+     - +0.060 ns (removal of ``ring_rst_n`` in the shift mode, fast
+       corner); +0.083 ns in the func mode
+     - release run
+   * - ring 20 MHz, scan shift 25 MHz
+     - as stated
+     - met; shift setup +6.863 ns, ``scan_en`` setup +13.994 ns and hold
+       +0.387 ns
+     - release run, ``make scan-enable-report``
+   * - port budgets (tx 3.9 ns, frame 3.5 ns, dac 2.8 ns, ring 20 ns)
+     - from the mean clock arrival
+     - met
+     - release run
+   * - power on the sustained workload, typical corner
+     - goal: at most 124.0 mW
+     - 109.36 mW
+     - release run
+   * - DAC output registers at their pins
+     - at the inner corner, beside the notch pins
+     - median 24.4 um, at most 35.9 um
+     - ``make dac-registers``
+   * - outline
+     - ``die_area_um2`` 5,779,170 to 5,779,180
+     - 5,779,176
+     - release run
+   * - static IR drop per rail
+     - 3% from the chip's feed points
+     - 0.186% (2.23 mV) on VDD, 0.217% (2.60 mV) on VSS
+     - release run
+   * - DRC and LVS, no waiver
+     - clean
+     - clean with the main deck; the kit's extra rules clean when run
+       apart on release 1.3's GDS, which ``strmcmp`` finds equal to this
+       one; density rules not run
+     - release run, ``runs/extra_drc.rst``
+   * - spare cells
+     - every register within 150 um of a complete group
+     - 128 groups, 136.4 um at most
+     - ``make spare-report``
+   * - cells
+     - at most 190,000 synthesized
+     - 84,614
+     - release run
+   * - ring forwarding as the chapter states
+     - ``ring_out`` predicted byte for byte
+     - 1,421 bytes of 1,421 equal, in twelve cases
+     - ``make ring-bench`` in the release run
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The open items of release 1.3 stand, with these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state in release 1.3.1
+   * - the ring's forwarding rules
+     - closed: stated exactly and checked by the unit bench
+   * - the ring bench's core model
+     - acknowledges in step with ``ring_clk``, so the asynchronous
+       acknowledge is not exercised there; the chapter's statement that in
+       the block the acknowledge is normally first sampled at edge L+3
+       rests on the core's cycle count; the bench runs the RTL only
+   * - the ring's host conditions
+     - unchanged: idle bytes between packets, one request for the block at
+       a time, five bytes of 0x00 after a response time-out
+
 Release 1.3
 -----------
 

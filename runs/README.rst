@@ -384,3 +384,15 @@ fix.
      -
      -
      - ``ring_bench.rst``
+   * - release 1.3.1: ``make signoff`` in a fresh clone, then ``make
+       handoff``
+     - f9584e6
+     - sign-off with the release bars, PASS (31 checks, goals 6 of 6,
+       faults 12 of 12, record 17 of 17)
+     - +0.157 (flow), +0.207 (sign-off)
+     - 0
+     - +0.062 (flow), +0.060 (sign-off)
+     - 180 tracks on 150 edges, reserve only
+     - 0
+     - 1.62
+     - ``signoff.rst``, ``ci.rst``

@@ -170,3 +170,13 @@ Its routed DEF is the record build's, byte for byte.
 A fresh clone of commit 3370b41, which changes only documents, runs and
 ``scripts/power_table.py`` after b2a0875, then ran ``.ci/run`` with an
 empty ``HOME``: ``ci: passed`` after about 17 minutes (12:44 to 13:01).
+
+Release 1.3.1
+-------------
+
+``make ci`` gained the ring node's unit bench (``make ring-bench``), which
+takes under a second.
+In the release run, a fresh clone of commit d141b70 with an empty
+``build/``, the ``make ci`` part of ``make signoff`` ran from 16:05:42 to
+16:21:15 by the file times of its clone (about 933 s, 16 minutes), at 8
+threads, with no other build running on the machine.

@@ -391,6 +391,38 @@ verdict.
 The manifest notes that the sign-off records no sha256 of the views it
 does not read (LEF, netlist, models, SPEF, SDC and the match files).
 
+Release 1.3.1 run from a fresh clone
+------------------------------------
+
+Release 1.3.1 changes the interface chapter, adds the ring node's unit
+bench to ``make ci`` and two faults for it, and leaves the RTL,
+constraints and flow of release 1.3 as they were.
+A fresh clone of commit d141b70, with an empty ``build/`` and the same lock,
+ran ``make signoff`` as one command at the pinned 8 threads, from 16:05:42
+to 17:08:34 (3,772 s, 63 minutes), and it exited 0.
+``make ci`` took about 933 s of it (``ci.rst``).
+Its end:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 2606 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 48 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS uacr: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check found the recorded figures equal to those of the release
+1.3 record run (setup +0.20695 ns, hold +0.060028 ns, 109.36 mW, 64,568
+timed endpoints), and the faults check caught all twelve planted faults,
+the two ring bench faults among them.
+The clone's routed DEF equals release 1.3's release run's DEF byte for byte
+(``cmp``), and ``strmcmp`` finds the two GDS files equal in content,
+though their bytes differ.
+``make handoff`` then ran in the same clone and exited 0 in 29 s: 21 files
+and ``MANIFEST.tsv`` in ``build/handoff`` (588 MB), the manifest naming
+commit d141b70 (clean) and this run's verdict.
+
 Release 1.2 against release 1.3
 -------------------------------
 
