@@ -180,3 +180,8 @@ In the release run, a fresh clone of commit d141b70 with an empty
 ``build/``, the ``make ci`` part of ``make signoff`` ran from 16:05:42 to
 16:21:15 by the file times of its clone (about 933 s, 16 minutes), at 8
 threads, with no other build running on the machine.
+``.ci/run`` from a fresh clone of commit 34b1cc3, with an empty ``HOME`` and
+an empty ``build/``, printed ``ci: passed`` after 818 s (18:07 to 18:21).
+A first attempt with the whole environment cleared stopped in the
+floorplan, because the flow's ``FLOW_HOME`` was unset; the CI machine sets
+it, as its earlier runs show.
