@@ -113,12 +113,45 @@ unlabelled = [name for name in pins if name.replace("\\", "") not in port_texts]
 if unlabelled:
     errors.append(f"{len(unlabelled)} ports without a label, first {', '.join(unlabelled[:5])}")
 
+# The DEF reader draws the boundary over the die area, notch included, where the chip's DAC interface sits. It is
+# drawn again as the L: the die area less the placement blockage in its northeast corner.
+with open(settings["def_file"]) as handle:
+    def_text = handle.read()
+die_match = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", def_text, re.M)
+blockage_match = re.search(r"^BLOCKAGES\b(.*?)^END BLOCKAGES", def_text, re.M | re.S)
+if die_match is None or blockage_match is None:
+    sys.exit("gds merge: the DEF has no rectangular die area or no blockages")
+die = [int(value) for value in die_match.groups()]
+notches = [[int(value) for value in rect] for rect in
+           re.findall(r"- PLACEMENT RECT \(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", blockage_match.group(1))]
+notches = [rect for rect in notches if rect[2:] == die[2:] and rect[0] > die[0] and rect[1] > die[1]]
+if len(notches) != 1:
+    errors.append(f"{len(notches)} placement blockages in the die's northeast corner, expected one")
+boundary_area = None
+boundary_info = pya.LayerInfo(189, 4)
+boundary_layer = layout.find_layer(boundary_info)
+boundary = [] if boundary_layer is None else list(top.shapes(boundary_layer).each())
+dbu_per_def = 1.0 / (layout.dbu * int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", def_text, re.M).group(1)))
+die_box = pya.Box(*[round(value * dbu_per_def) for value in die])
+if len(boundary) != 1 or boundary[0].bbox() != die_box:
+    errors.append(f"expected one boundary shape over the die area on {boundary_info}, found {len(boundary)}")
+elif len(notches) == 1:
+    notch_x, notch_y = (round(value * dbu_per_def) for value in notches[0][:2])
+    outline = pya.Polygon([pya.Point(die_box.left, die_box.bottom), pya.Point(die_box.right, die_box.bottom),
+                           pya.Point(die_box.right, notch_y), pya.Point(notch_x, notch_y),
+                           pya.Point(notch_x, die_box.top), pya.Point(die_box.left, die_box.top)])
+    top.shapes(boundary_layer).erase(boundary[0])
+    top.shapes(boundary_layer).insert(outline)
+    boundary_area = outline.area() * layout.dbu ** 2
+
 layout.write(settings["gds_file"])
 
 print(f"gds merge: {settings['gds_file']}")
 print(f"  {sum(masters.values())} instances of {len(masters)} masters")
 print(f"  {found_vias} vias, {expected} in the DEF of which {signal_expected} on signal nets")
 print(f"  {len(pins)} ports, {sum(port_texts.values())} port labels")
+if boundary_area is not None:
+    print(f"  boundary drawn as the L, {boundary_area:.0f} um2")
 if empty_below:
     print(f"  empty cells inside the macros' layouts: {', '.join(empty_below)}")
 for error in errors:
