@@ -189,11 +189,26 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# abstract of the bounding box, then the L outline
-$(VIEWS_DIR)/$(TOP).lef: $(PNR_DIR)/$(FINAL_STAGE).def flow/view_abstract.tcl flow/abstract_outline.py flow/settings.tcl
+# abstract of the bounding box with its pin cut-outs, then the L outline
+$(VIEWS_DIR)/$(TOP).lef: $(PNR_DIR)/$(FINAL_STAGE).def flow/view_abstract.tcl flow/pin_margin.tcl flow/abstract_outline.py \
+                         flow/settings.tcl
 	@mkdir -p $(@D)
 	@$(VIEW_ENV) $(call pnr_run,flow/view_abstract.tcl) > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; exit 1; }
-	python3 flow/abstract_outline.py $< $(@D)/$(TOP).abstract.lef $@ --macro $(TOP)
+	@grep -h '^abstract:' $(@D)/abstract.log
+	python3 flow/abstract_outline.py $< $(@D)/$(TOP).abstract.lef $@ --macro $(TOP) --cutouts $(@D)/$(TOP).cutouts.tsv
+
+# The abstract in a chip of its own, 20 um larger on each side: chip pins on the die edge for the outer pins,
+# buffers in the notch for the DAC pins, routed by the router and judged on its log and violation report.
+# ABSTRACT_LEF takes another abstract.
+ABSTRACT_LEF       ?= $(VIEWS_DIR)/$(TOP).lef
+ABSTRACT_ROUTE_DIR := $(VIEWS_DIR)/abstract_route
+
+.PHONY: abstract-route
+
+abstract-route: $(ABSTRACT_LEF) flow/abstract_route.tcl flow/settings.tcl scripts/abstract_route_judge.py
+	@rm -rf $(ABSTRACT_ROUTE_DIR) && mkdir -p $(ABSTRACT_ROUTE_DIR)
+	@$(FLOW_ENV) ROUTE_DIR=$(ABSTRACT_ROUTE_DIR) ABSTRACT_LEF=$(ABSTRACT_LEF) $(call pnr_run,flow/abstract_route.tcl) \
+	  > $(ABSTRACT_ROUTE_DIR)/route.log 2>&1; python3 scripts/abstract_route_judge.py $(ABSTRACT_ROUTE_DIR) --status $$?
 
 # netlist without fill
 $(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/$(FINAL_STAGE).def flow/write_netlist.tcl flow/settings.tcl
@@ -309,8 +324,9 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/$(FINAL_STAGE).def flow/view_sdc.tcl flow/
 	@cmp -s $(@D)/$(TOP)_$*.slack $(@D)/$(TOP)_$*.check || { echo "$@ times differently:"; \
 	  diff $(@D)/$(TOP)_$*.slack $(@D)/$(TOP)_$*.check; rm -f $@; exit 1; }
 
-# every view read again by OpenROAD: the abstract's pins against each timing model and the netlist
-$(VIEWS_DIR)/checked: flow/check_views.tcl $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+# every view read again by OpenROAD: the abstract's blockage and pin cut-outs, its pins against each timing model
+# and the netlist
+$(VIEWS_DIR)/checked: flow/check_views.tcl flow/pin_margin.tcl $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
                       $(foreach model,$(VIEW_MODELS),$(VIEWS_DIR)/$(model).lib)
 	@rm -f $@
 	@$(VIEW_ENV) VIEW_MODELS='$(VIEW_MODELS)' openroad -threads $(THREADS) -exit flow/check_views.tcl \
@@ -498,7 +514,7 @@ function:
 # every landing: the RTL checks, then the flow at full size as far as it goes, its netlist's equivalence, the
 # routed layout's slack, router violations, placement legality, supply grid and unrouted nets (flow-gate), the
 # constraints on the placed layout and the floorplan targets
-ci: tools-present function regfile-bench ring-bench equiv-synth check-kits match xcheck match-faults flow-gate clock-report spare-report dac-registers check-floorplan early scan-sim equiv-placed scan-faults
+ci: tools-present function regfile-bench ring-bench equiv-synth check-kits match xcheck match-faults flow-gate clock-report spare-report dac-registers check-floorplan early scan-sim equiv-placed scan-faults abstract-route
 
 # reference match, kit check and four-state check
 include tools/match.mk

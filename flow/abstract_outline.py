@@ -5,6 +5,9 @@ The router writes the abstract of the bounding box, with every layer in use bloc
 read off the routed DEF (the placement blockage in the die's northeast corner). The notch is no part of the block,
 because the chip's DAC interface sits there, so every obstruction is cut back to the L and the abstract gets an
 OVERLAP obstruction of the L. The block's own routing blockage over the notch stays in its DEF only.
+
+The table of cut-outs from the abstract's script takes each pin out of the obstruction on its own layer, and adds
+the block's wire shapes that lie in those cut-outs to their pins as a second port.
 """
 
 import argparse
@@ -59,6 +62,62 @@ def cut(rect, notch):
     return [piece for piece in pieces if piece[2] > piece[0] and piece[3] > piece[1]]
 
 
+def subtract(rect, holes):
+    """A rectangle less the holes, as rectangles: vertical slabs, with neighbours of equal spans joined."""
+    x0, y0, x1, y1 = rect
+    holes = [hole for hole in holes if hole[0] < x1 and hole[2] > x0 and hole[1] < y1 and hole[3] > y0]
+    if not holes:
+        return [rect]
+    edges = sorted({x0, x1} | {min(max(hole[0], x0), x1) for hole in holes} | {min(max(hole[2], x0), x1) for hole in holes})
+    slabs = []
+    for left, right in zip(edges, edges[1:]):
+        spans = [(y0, y1)]
+        for hole in holes:
+            if hole[0] <= left and hole[2] >= right:
+                spans = [piece for low, high in spans
+                         for piece in ((low, min(high, hole[1])), (max(low, hole[3]), high)) if piece[1] > piece[0]]
+        if slabs and slabs[-1][1] == left and slabs[-1][2] == spans:
+            slabs[-1][1] = right
+        else:
+            slabs.append([left, right, spans])
+    return [(left, low, right, high) for left, right, spans in slabs for low, high in spans]
+
+
+def read_cutouts(path):
+    cutouts = {}
+    wires = {}
+    with open(path) as handle:
+        header = handle.readline().split()
+        if header != ["kind", "layer", "pin", "x0", "y0", "x1", "y1"]:
+            sys.exit(f"{path}: not a table of cut-outs")
+        for line in handle:
+            kind, layer, pin, *box = line.rstrip("\n").split("\t")
+            box = tuple(int(value) for value in box)
+            if kind == "cut":
+                cutouts.setdefault(layer, []).append(box)
+            elif kind == "wire":
+                wires.setdefault(pin, {}).setdefault(layer, []).append(box)
+            else:
+                sys.exit(f"{path}: unknown kind {kind}")
+    return cutouts, wires
+
+
+def inside(box, other):
+    return other[0] <= box[0] and other[1] <= box[1] and box[2] <= other[2] and box[3] <= other[3]
+
+
+def wire_port(layers, units):
+    """The second port of a pin: its wire shapes, less those that another of them holds."""
+    lines = ["    PORT\n"]
+    for layer, boxes in sorted(layers.items()):
+        boxes = sorted(set(boxes))
+        kept = [box for box in boxes if not any(other != box and inside(box, other) for other in boxes)]
+        lines.append(f"      LAYER {layer} ;\n")
+        lines += ["  " + rect_line(box, units) for box in kept]
+    lines.append("    END\n")
+    return lines
+
+
 def microns(value, units):
     return f"{value / units:.3f}".rstrip("0").rstrip(".")
 
@@ -88,6 +147,7 @@ def main():
     parser.add_argument("lef_in")
     parser.add_argument("lef_out")
     parser.add_argument("--macro", required=True)
+    parser.add_argument("--cutouts", required=True, help="table of pin cut-outs and wire shapes, database units")
     arguments = parser.parse_args()
 
     units, die, placement = read_def(arguments.def_file)
@@ -116,21 +176,42 @@ def main():
 
     # the L as two rectangles: the south half, and the northwest quarter above it
     present["OVERLAP"] = [(0, 0, width, notch[1]), (0, notch[1], notch[0], height)]
+    cutouts, wires = read_cutouts(arguments.cutouts)
+    unknown = sorted(set(cutouts) - set(present))
+    if unknown:
+        sys.exit(f"{arguments.lef_in}: cut-outs on {' '.join(unknown)}, which has no obstruction")
     written = []
     trimmed = []
     for layer, rects in present.items():
         pieces = [piece for rect in rects for piece in cut(rect, notch)]
         if pieces != rects:
             trimmed.append(layer)
+        if layer != "OVERLAP":
+            pieces = [piece for rect in pieces for piece in subtract(rect, cutouts.get(layer, []))]
         written.append(f"    LAYER {layer} ;\n")
         written += [rect_line(piece, units) for piece in pieces]
     lines[obs_start + 1:obs_end] = written
+
+    # second ports, from the last pin up so that the line numbers ahead stay valid
+    pins = {}
+    for index in range(macro, obs_start):
+        words = lines[index].split()
+        if words[:1] == ["PIN"] and len(words) == 2:
+            pins[words[1]] = index
+    missing = sorted(set(wires) - set(pins))
+    if missing:
+        sys.exit(f"{arguments.lef_in}: wire shapes for pins that are not there: {' '.join(missing)}")
+    for pin in sorted(wires, key=pins.get, reverse=True):
+        end = lines.index(f"  END {pin}\n", pins[pin])
+        lines[end:end] = wire_port(wires[pin], units)
 
     with open(arguments.lef_out, "w") as handle:
         handle.writelines(lines)
     notch_text = " ".join(microns(value, units) for value in notch)
     print(f"{arguments.lef_out}: notch {notch_text} left open; obstructions cut back to the L on "
           f"{' '.join(trimmed) if trimmed else 'no layer'}")
+    counts = ", ".join(f"{len(boxes)} on {layer}" for layer, boxes in sorted(cutouts.items()))
+    print(f"{arguments.lef_out}: pin cut-outs {counts}; {len(wires)} pins with a second port of wire shapes")
 
 
 if __name__ == "__main__":

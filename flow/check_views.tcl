@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] pin_margin.tcl]
 
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/$design_name/views"}]
 set models $::env(VIEW_MODELS)
@@ -35,7 +36,8 @@ puts "views: abstract [$master getName], [expr {[$master getWidth] / 1000.0}] x 
   [llength $lef_pins] signal pins, supplies [lsort $supply_pins], obstructions on [lsort [dict keys $obstructions]]"
 
 # The L: overlap area, every layer of the grid blocked over both parts of the
-# L, and no obstruction in the notch, where the chip's DAC interface routes.
+# L but for the pin cut-outs, and no obstruction in the notch, where the chip's
+# DAC interface routes.
 set width [$master getWidth]
 set height [$master getHeight]
 set half_width [expr {$width / 2}]
@@ -54,22 +56,131 @@ if {![dict exists $obstructions OVERLAP]} {
     fail "the outline is no L of three quarters"
   }
 }
-foreach layer $blocked_layers {
-  set boxes [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
-  foreach {part part_box} [list south [list 0 0 $width $half_height] northwest [list 0 $half_height $half_width $height]] {
-    lassign $part_box part_x0 part_y0 part_x1 part_y1
-    set covered 0
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {$x0 <= $part_x0 && $y0 <= $part_y0 && $x1 >= $part_x1 && $y1 >= $part_y1} {
-        set covered 1
-      }
-    }
-    if {!$covered} {
-      fail "$layer is not blocked over the $part part of the L"
+
+# Pin cut-outs. The first port of a pin is the pin itself, and its cut-out on its own layer is the pin grown by
+# one track pitch or the widest spacing, whichever is larger. Further ports hold the block's wire shapes in the
+# cut-outs.
+set tech [[ord::get_db] getTech]
+set cutouts {}
+set pin_shapes {}
+set wire_shapes {}
+foreach mterm [$master getMTerms] {
+  set ports [$mterm getMPins]
+  foreach box [[lindex $ports 0] getGeometry] {
+    set layer [$box getTechLayer]
+    set margin [pin_margin $layer]
+    dict lappend cutouts [$layer getName] [list [expr {max([$box xMin] - $margin, 0)}] [expr {max([$box yMin] - $margin, 0)}] \
+      [expr {min([$box xMax] + $margin, $width)}] [expr {min([$box yMax] + $margin, $height)}]]
+    lappend pin_shapes [list [$layer getName] [$mterm getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  }
+  foreach port [lrange $ports 1 end] {
+    foreach box [$port getGeometry] {
+      lappend wire_shapes [list [[$box getTechLayer] getName] [$mterm getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
     }
   }
 }
+
+# the parts of a box that neither the holes nor the cover reach, by vertical slabs
+proc uncovered {part holes cover} {
+  lassign $part x0 y0 x1 y1
+  set boxes {}
+  set edges [list $x0 $x1]
+  foreach box [concat $holes $cover] {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0} {
+      lappend boxes $box
+      lappend edges [expr {max($bx0, $x0)}] [expr {min($bx1, $x1)}]
+    }
+  }
+  set edges [lsort -integer -unique $edges]
+  set gaps {}
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set spans [list [list $y0 $y1]]
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$bx0 <= $left && $bx1 >= $right} {
+        set left_over {}
+        foreach span $spans {
+          lassign $span low high
+          if {min($high, $by0) > $low} {
+            lappend left_over [list $low [expr {min($high, $by0)}]]
+          }
+          if {$high > max($low, $by1)} {
+            lappend left_over [list [expr {max($low, $by1)}] $high]
+          }
+        }
+        set spans $left_over
+      }
+    }
+    foreach span $spans {
+      lappend gaps [list $left [lindex $span 0] $right [lindex $span 1]]
+    }
+  }
+  return $gaps
+}
+
+proc microns {box} {
+  return [join [lmap value $box {expr {$value / 1000.0}}] " "]
+}
+
+# every layer of the grid blocked over both parts of the L but for the cut-outs
+foreach layer_name $blocked_layers {
+  set boxes [expr {[dict exists $obstructions $layer_name] ? [dict get $obstructions $layer_name] : {}}]
+  set holes [expr {[dict exists $cutouts $layer_name] ? [dict get $cutouts $layer_name] : {}}]
+  foreach {part part_box} [list south [list 0 0 $width $half_height] northwest [list 0 $half_height $half_width $height]] {
+    set gaps [uncovered $part_box $holes $boxes]
+    if {[llength $gaps]} {
+      fail "$layer_name is open outside the pin cut-outs at [llength $gaps] places in the $part part of the L, first [microns [lindex $gaps 0]]"
+    }
+  }
+  puts "views: $layer_name checked over the L, [llength $holes] pin cut-outs"
+}
+
+# no obstruction within the widest spacing of a pin on its own layer
+set close 0
+foreach pin_shape $pin_shapes {
+  lassign $pin_shape layer_name pin pin_box
+  if {![dict exists $obstructions $layer_name]} {
+    continue
+  }
+  set spacing [widest_spacing [$tech findLayer $layer_name]]
+  lassign $pin_box px0 py0 px1 py1
+  foreach box [dict get $obstructions $layer_name] {
+    lassign $box x0 y0 x1 y1
+    if {$x0 < $px1 + $spacing && $x1 > $px0 - $spacing && $y0 < $py1 + $spacing && $y1 > $py0 - $spacing} {
+      if {$close < 10} {
+        fail "$layer_name obstruction [microns $box] lies within [expr {$spacing / 1000.0}] um of pin $pin"
+      }
+      incr close
+    }
+  }
+}
+if {$close > 10} {
+  fail "[expr {$close - 10}] more obstructions lie within spacing of a pin"
+}
+puts "views: $close pairs of obstruction and pin within spacing, [llength $pin_shapes] pin shapes"
+
+# the wire shapes of the further ports stay in the cut-outs
+set astray 0
+foreach wire_shape $wire_shapes {
+  lassign $wire_shape layer_name pin wire_box
+  lassign $wire_box x0 y0 x1 y1
+  set held 0
+  if {[dict exists $cutouts $layer_name]} {
+    foreach box [dict get $cutouts $layer_name] {
+      lassign $box cx0 cy0 cx1 cy1
+      if {$cx0 <= $x0 && $cy0 <= $y0 && $cx1 >= $x1 && $cy1 >= $y1} {
+        set held 1
+        break
+      }
+    }
+  }
+  if {!$held} {
+    fail "wire shape [microns $wire_box] of $pin on $layer_name lies outside the pin cut-outs"
+    incr astray
+  }
+}
+puts "views: [llength $wire_shapes] wire shapes of further ports, $astray outside the cut-outs"
 set in_notch 0
 dict for {layer boxes} $obstructions {
   foreach box $boxes {

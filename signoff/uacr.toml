@@ -219,3 +219,16 @@ says = "RING FAIL"
 patch = "tests/faults/ring_pending_early.patch"
 command = "make ring-bench"
 says = "RING FAIL"
+
+# the block's abstract in a chip of its own, routed to every pin
+[[fault]]
+patch = "tests/faults/abstract_pins_blocked.patch"
+command = "make -o build/uacr/pnr/5_3_eco.def THREADS=4 abstract-route"
+says = "nets within spacing of the block's obstruction"
+needs = ["build/uacr/pnr/5_3_eco.def", "build/uacr/pnr/5_3_eco.odb"]
+
+[[fault]]
+patch = "tests/faults/abstract_notch_blocked.patch"
+command = "make -o build/uacr/pnr/5_3_eco.def THREADS=4 abstract-route"
+says = "the router's session ended with status 1"
+needs = ["build/uacr/pnr/5_3_eco.def", "build/uacr/pnr/5_3_eco.odb"]
