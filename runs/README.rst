@@ -396,3 +396,15 @@ fix.
      - 0
      - 1.62
      - ``signoff.rst``, ``ci.rst``
+   * - abstract with pin cut-outs, routed in a test chip, and its two
+       faults
+     - f9584e6
+     - chip-level route of the abstract, ABSTRACT ROUTE PASS (270 nets,
+       64 straps); both faults fail it
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``abstract_route.rst``
