@@ -242,7 +242,7 @@ $(VIEWS_DIR)/$(call view_model,$(1),$(2)).lib: $(VIEWS_DIR)/$(TOP)_$(2).spef $(P
 	@$$(VIEW_ENV) VIEW_CORNER=$(2) VIEW_SDC=$(VIEW_SDC_$(1)) VIEW_LIBRARY=$(call view_model,$(1),$(2)) \
 	  $$(call pnr_run,flow/view_timing.tcl) > $$(@D)/timing_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $$(@D)/timing_$(1)_$(2).log; exit 1; }
-	@grep -h '^worst slack' $$(@D)/timing_$(1)_$(2).log
+	@grep -h -e '^worst slack' -e '^model area' $$(@D)/timing_$(1)_$(2).log
 
 $(MODEL_CHECK_DIR)/$(call view_model,$(1),$(2))_block.tsv: $(VIEWS_DIR)/$(TOP)_$(2).spef $(PNR_DIR)/$(FINAL_STAGE).def \
     $(VIEWS_DIR)/$(TOP)_$(1).sdc flow/check_model.tcl flow/settings.tcl
@@ -514,7 +514,7 @@ function:
 # every landing: the RTL checks, then the flow at full size as far as it goes, its netlist's equivalence, the
 # routed layout's slack, router violations, placement legality, supply grid and unrouted nets (flow-gate), the
 # constraints on the placed layout and the floorplan targets
-ci: tools-present function regfile-bench ring-bench equiv-synth check-kits match xcheck match-faults flow-gate clock-report spare-report dac-registers check-floorplan early scan-sim equiv-placed scan-faults abstract-route
+ci: tools-present function regfile-bench ring-bench equiv-synth check-kits match xcheck match-faults flow-gate clock-report spare-report dac-registers check-floorplan early scan-sim equiv-placed scan-faults abstract-route lvs-netlist
 
 # reference match, kit check and four-state check
 include tools/match.mk

@@ -4,17 +4,40 @@ HANDOFF_DIR    ?= build/handoff
 HANDOFF_REPORT ?= build/signoff/uacr/report.json
 HANDOFF_DEF    := $(PNR_DIR)/$(FINAL_STAGE).def
 
-HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(foreach model,$(VIEW_MODELS),$(model).lib) \
-                 $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef) \
-                 $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc)
-HANDOFF_FILES := $(HANDOFF_VIEWS) $(TOP)_sky130.v dac_match.txt dac_match.tsv dac_pins.tsv scan_chains.tsv \
-                 feed_points.toml spares.tsv
+# Each mode's timing models and constraints go in a folder of the mode, as copies of the flat views.
+# $(call handoff_model,MODE,CORNER)
+handoff_model  = $(1)/$(TOP)_$(1)_$(2).lib
+HANDOFF_MODES  := $(foreach mode,$(VIEW_MODES),\
+                  $(foreach corner,$(VIEW_CORNERS),$(call handoff_model,$(mode),$(corner))) $(mode)/$(TOP)_$(mode).sdc)
+HANDOFF_VIEWS  := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).cdl $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef)
+HANDOFF_FILES  := $(HANDOFF_VIEWS) $(HANDOFF_MODES) $(TOP)_sky130.v dac_match.txt dac_match.tsv dac_pins.tsv \
+                  scan_chains.tsv feed_points.toml spares.tsv
+
+# LVS netlist of the routed layout: every cell that holds devices, with its supply pins
+LVS_NETLIST  := $(VIEWS_DIR)/$(TOP).cdl
+LVS_CELLS    := $(IHP_REF)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
+                $(foreach macro,$(IHP_MACROS),$(IHP_REF)/sg13g2_sram/cdl/$(macro).cdl)
+LVS_LEFS     := $(filter-out %_tech.lef,$(LAYOUT_LEFS))
+LVS_LEFT_OUT := sg13g2_fill_*
+
+$(LVS_NETLIST): $(PNR_DIR)/$(FINAL_STAGE).def flow/write_lvs_netlist.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	@$(FLOW_ENV) LVS_STAGE=$(FINAL_STAGE) LVS_NETLIST=$@ $(call pnr_run,flow/write_lvs_netlist.tcl) \
+	  > $(@D)/lvs_netlist.log 2>&1 || { tail -20 $(@D)/lvs_netlist.log; exit 1; }
+	@grep -h '^lvs netlist:' $(@D)/lvs_netlist.log
+
+# the netlist against the routed DEF, instance for instance and pin for pin, supplies included
+.PHONY: lvs-netlist
+
+lvs-netlist: $(LVS_NETLIST) $(PNR_DIR)/$(FINAL_STAGE).def scripts/check_lvs_netlist.py
+	@python3 scripts/check_lvs_netlist.py $(PNR_DIR)/$(FINAL_STAGE).def $(LVS_NETLIST) --top $(TOP) \
+	  --cells $(LVS_CELLS) --lef $(LVS_LEFS) --leave-out '$(LVS_LEFT_OUT)'
 
 .PHONY: handoff
 
 # The package is put together in HANDOFF_DIR.partial and renamed only when every step has passed, so a failed run
 # never leaves a folder that looks complete.
-handoff: views gds match synth-sky130 $(HANDOFF_DEF) doc/interface.rst signoff/feed_points.toml \
+handoff: views lvs-netlist gds match synth-sky130 $(HANDOFF_DEF) doc/interface.rst signoff/feed_points.toml \
          scripts/pin_order.py scripts/compare_dac.py scripts/feed_points.py scripts/manifest.py \
          scripts/spare_report.py scripts/check_floorplan.py flow/settings.tcl
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_DIR).partial
@@ -23,6 +46,11 @@ handoff: views gds match synth-sky130 $(HANDOFF_DEF) doc/interface.rst signoff/f
 
 # views
 	@for file in $(HANDOFF_VIEWS); do cp $(VIEWS_DIR)/$$file $(HANDOFF_DIR).partial/$$file || exit 1; done
+	@mkdir -p $(addprefix $(HANDOFF_DIR).partial/,$(VIEW_MODES))
+	@$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	  cp $(VIEWS_DIR)/$(call view_model,$(mode),$(corner)).lib \
+	  $(HANDOFF_DIR).partial/$(call handoff_model,$(mode),$(corner)) && ) \
+	  cp $(VIEWS_DIR)/$(TOP)_$(mode).sdc $(HANDOFF_DIR).partial/$(mode)/$(TOP)_$(mode).sdc && ) true
 	@cp $(SKY130_NETLIST) $(HANDOFF_DIR).partial/$(TOP)_sky130.v
 	@cp $(PNR_DIR)/scan_chains.tsv $(HANDOFF_DIR).partial/scan_chains.tsv
 
@@ -52,7 +80,9 @@ handoff: views gds match synth-sky130 $(HANDOFF_DEF) doc/interface.rst signoff/f
 	@python3 scripts/manifest.py $(HANDOFF_DIR).partial --files $(HANDOFF_FILES) --report $(HANDOFF_REPORT) \
 	  --signed $(TOP).gds=$(FINAL_DIR)/$(TOP).gds \
 	  --made-from dac_pins.tsv=$(HANDOFF_DEF) --made-from feed_points.toml=$(HANDOFF_DEF) \
-	  --made-from spares.tsv=$(HANDOFF_DEF) \
+	  --made-from spares.tsv=$(HANDOFF_DEF) --made-from $(TOP).cdl=$(HANDOFF_DEF) --same $(TOP).cdl=$(LVS_NETLIST) \
+	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	  --same $(call handoff_model,$(mode),$(corner))=$(VIEWS_DIR)/$(call view_model,$(mode),$(corner)).lib)) \
 	  --same $(TOP).v=$(MATCH_DIR)/ihp/$(TOP).v --same $(TOP)_sky130.v=$(MATCH_DIR)/sky130/$(TOP).v \
 	  -o $(HANDOFF_DIR).partial/MANIFEST.tsv
 	@mv $(HANDOFF_DIR).partial $(HANDOFF_DIR)

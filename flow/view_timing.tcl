@@ -53,4 +53,40 @@ set_propagated_clock [all_clocks]
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-write_timing_model -library_name $library -cell_name $design_name $views_dir/$library.lib
+# the model is renamed into place only once its area is set, so a failed step leaves none behind
+set model_file $views_dir/$library.lib
+write_timing_model -library_name $library -cell_name $design_name $model_file.partial
+
+# The writer's area is that of the cells, not of the outline. The model takes the L instead: the die less the
+# notch, which is the placement blockage in the die's northeast corner, as in the abstract.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set notches {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]
+      && [$box xMin] > [$die xMin] && [$box yMin] > [$die yMin]} {
+    lappend notches $box
+  }
+}
+if {[llength $notches] != 1} {
+  error "model area: [llength $notches] placement blockages in the die's northeast corner, not one"
+}
+set notch [lindex $notches 0]
+set units [$block getDbUnitsPerMicron]
+set die_area [expr {double([$die dx]) * [$die dy] / $units / $units}]
+set notch_area [expr {double([$notch dx]) * [$notch dy] / $units / $units}]
+set outline_area [format %.3f [expr {$die_area - $notch_area}]]
+
+set source [open $model_file.partial]
+set model [read $source]
+close $source
+set count [regsub -all -line {^(\s*area\s*:\s*)[-0-9.eE+]+\s*;} $model "\\1$outline_area;" model]
+if {$count != 1} {
+  error "model area: $count area statements in $model_file.partial, not one"
+}
+set target [open $model_file.partial w]
+puts -nonewline $target $model
+close $target
+file rename -force $model_file.partial $model_file
+puts "model area: $outline_area um2, the die's [format %.3f $die_area] less the notch's [format %.3f $notch_area]"

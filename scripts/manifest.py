@@ -75,16 +75,24 @@ def main():
     made_from = dict(pairs(arguments.made_from, "--made-from", errors))
     same = pairs(arguments.same, "--same", errors)
 
-    # package files
+    # package files, some of them in folders of their own
     files = {}
     for name in arguments.files:
         path = os.path.join(arguments.package, name)
-        if not os.path.isfile(path):
+        if os.path.isabs(name) or os.path.normpath(name) != name or name.startswith(".."):
+            errors.append(f"{name} is not a plain path inside the package")
+        elif not os.path.isfile(path):
             errors.append(f"{path} is missing")
         elif os.path.getsize(path) == 0:
             errors.append(f"{path} is empty")
         else:
             files[name] = (sha256(path), os.path.getsize(path))
+    output = os.path.relpath(arguments.output, arguments.package)
+    for folder, _, names in os.walk(arguments.package):
+        for name in names:
+            relative = os.path.relpath(os.path.join(folder, name), arguments.package)
+            if relative not in arguments.files and relative != output:
+                errors.append(f"{relative} is in the package but not among its files")
     for name in list(signed) + list(made_from) + [name for name, _ in same]:
         if name not in arguments.files:
             errors.append(f"{name} is not one of the package's files")

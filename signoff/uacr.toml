@@ -232,3 +232,18 @@ patch = "tests/faults/abstract_notch_blocked.patch"
 command = "make -o build/uacr/pnr/5_3_eco.def THREADS=4 abstract-route"
 says = "the router's session ended with status 1"
 needs = ["build/uacr/pnr/5_3_eco.def", "build/uacr/pnr/5_3_eco.odb"]
+
+# the LVS netlist against the routed DEF
+[[fault]]
+patch = "tests/faults/lvs_decap_left_out.patch"
+build = "python3 tests/faults/damage.py lvs-netlist build/uacr/views/uacr.cdl --drop sg13g2_decap_8"
+command = "make -o build/uacr/pnr/5_3_eco.def -o build/uacr/views/uacr.cdl lvs-netlist"
+says = "(sg13g2_decap_8) is missing from the netlist"
+needs = ["build/uacr/pnr/5_3_eco.def", "build/uacr/views/uacr.cdl"]
+
+[[fault]]
+patch = "tests/faults/sram_array_supply_open.patch"
+build = "python3 tests/faults/damage.py lvs-netlist build/uacr/views/uacr.cdl --pin 'RM_IHPSG13_*' 'VDDARRAY!' --every --def build/uacr/pnr/5_3_eco.def"
+command = "make -o build/uacr/pnr/5_3_eco.def -o build/uacr/views/uacr.cdl lvs-netlist"
+says = "power pin VDDARRAY! is on no net in the DEF"
+needs = ["build/uacr/pnr/5_3_eco.def", "build/uacr/views/uacr.cdl"]

@@ -2,6 +2,8 @@
 """Plant a fault in a built file of the layout, in place, where the defect behind it would need the layout rebuilt."""
 
 import argparse
+import fnmatch
+import os
 import re
 import sys
 
@@ -200,6 +202,98 @@ def dac_register(args):
             sys.exit(f"{path}: no row of {args.port}")
 
 
+# LVS netlist
+
+def cdl_cards(text):
+    """Start and end of every instance card of a CDL netlist, continuation lines included."""
+    return [(match.start(), match.end()) for match in re.finditer(r"^X[^\n]*(?:\n\+[^\n]*)*", text, re.M)]
+
+
+def cdl_pin_order(text, master):
+    kit = os.environ.get("PDK_ROOT", "/opt/pdk")
+    for path in re.findall(r"^\*\s+(\S+\.cdl)$", text, re.M):
+        with open(os.path.join(kit, path), encoding="utf-8") as handle:
+            cells = handle.read().replace("\n+", " ")
+        match = re.search(r"^\.SUBCKT " + re.escape(master) + r" ([^\n]*)", cells, re.M | re.I)
+        if match:
+            return [re.sub(r"<(\d+)>", r"[\1]", pin) for pin in match.group(1).split()]
+    sys.exit(f"no subcircuit {master} in the kit files that the netlist names")
+
+
+def def_supply_pin(path, pin):
+    text = read(path)
+    section = re.search(r"^SPECIALNETS \d+ ;.*?^END SPECIALNETS", text, re.S | re.M)
+    if not section:
+        sys.exit(f"{path}: no special nets")
+    wildcard = re.compile(r" \( \* " + re.escape(pin) + r" \)")
+    found = wildcard.search(section.group(0))
+    if not found:
+        sys.exit(f"{path}: no ( * {pin} ) in the special nets")
+    body = wildcard.sub("", section.group(0), count=1)
+    write(path, text[:section.start()] + body + text[section.end():])
+    print(f"{path}: ( * {pin} ) taken off its special net")
+
+
+def card_words(card):
+    return [line[1:].split() if number else line.split() for number, line in enumerate(card.split("\n"))]
+
+
+def lvs_netlist(args):
+    text = read(args.netlist)
+    cards = cdl_cards(text)
+    if args.drop:
+        for start, end in cards:
+            words = text[start:end].split()
+            if words[-1] == args.drop:
+                write(args.netlist, text[:start] + text[end + 1:])
+                print(f"{args.netlist}: {words[0][1:]} ({args.drop}) removed")
+                return
+        sys.exit(f"{args.netlist}: no instance of {args.drop}")
+
+    # pins of a master moved to another net, or each to a net of its own
+    pattern, pin = args.pin
+    if args.def_file and not args.every:
+        sys.exit("--def takes the pin off every instance, so it needs --every")
+    numbers = [int(number) for number in re.findall(r"\b_unconnected_(\d+)\b", text)]
+    fresh = max(numbers, default=-1) + 1
+    orders = {}
+    pieces = []
+    last = 0
+    moved = []
+    for start, end in cards:
+        lines = card_words(text[start:end])
+        words = [word for line in lines for word in line]
+        master = words[-1]
+        if not fnmatch.fnmatchcase(master, pattern) or (moved and not args.every):
+            continue
+        if master not in orders:
+            orders[master] = cdl_pin_order(text, master)
+        order = orders[master]
+        if pin not in order or len(words) != len(order) + 2:
+            sys.exit(f"{words[0][1:]}: no pin {pin} among {len(words) - 2} nets")
+        net = args.net or f"_unconnected_{fresh}"
+        fresh += 1
+        position = order.index(pin) + 1
+        for line in lines:
+            if position < len(line):
+                old = line[position]
+                line[position] = net
+                break
+            position -= len(line)
+        card = "\n".join(" ".join(line) if number == 0 else "+ " + " ".join(line)
+                         for number, line in enumerate(lines))
+        pieces += [text[last:start], card]
+        last = end
+        moved.append(f"{words[0][1:]} {pin} from {old} to {net}")
+    if not moved:
+        sys.exit(f"{args.netlist}: no instance of {pattern}")
+    write(args.netlist, "".join(pieces) + text[last:])
+    for line in moved:
+        print(f"{args.netlist}: {line}")
+    if args.def_file:
+        def_supply_pin(args.def_file, pin)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -240,6 +334,18 @@ def main():
     command.add_argument("--offset", nargs=2, type=float, required=True, metavar=("DX", "DY"),
                          help="place of the register from its pin, um")
     command.set_defaults(run=dac_register)
+
+    command = commands.add_parser("lvs-netlist", help="drop an instance of a CDL netlist, or move a pin of a master")
+    command.add_argument("netlist")
+    damage = command.add_mutually_exclusive_group(required=True)
+    damage.add_argument("--drop", metavar="MASTER", help="the first instance of MASTER goes")
+    damage.add_argument("--pin", nargs=2, metavar=("MASTER", "PIN"),
+                        help="the pin of the first instance of MASTER (a pattern) moves")
+    command.add_argument("--net", help="net that the pin moves to; by default a net of its own")
+    command.add_argument("--every", action="store_true", help="every instance of MASTER, not the first only")
+    command.add_argument("--def", dest="def_file",
+                         help="routed DEF whose special nets lose the wildcard of the pin, for an open supply pin")
+    command.set_defaults(run=lvs_netlist)
 
     args = parser.parse_args()
     if args.command == "summary":
