@@ -408,3 +408,15 @@ fix.
      - 0
      -
      - ``abstract_route.rst``
+   * - LVS netlist of the routed layout against the routed DEF, and its
+       two faults
+     - f9584e6
+     - netlist check, LVS NETLIST PASS (167,820 instances, 689,000 pins);
+       both faults fail it
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``lvs_netlist.rst``
