@@ -27,6 +27,15 @@ the ring's error cases, the loader's frame errors and back-pressure, the
 tracker at 2% either way and at the bank rotation's wrap, the writer's
 underrun, the combiner's saturation, and ``test_mode`` and ``scan_en`` at 0.
 It found no functional fault, and its one finding is the row S5.
+For release 1.3.2 the hand-off package of release 1.3.1 was read as a chip
+integrator reads it: the LEF, the six Liberty models, the netlist, the SPEF
+headers, the SDC, the pin, feed point, scan chain and spare tables, and the
+chapter Integration.
+The files agree on ports, pins and budgets, and its three faults are the
+rows H1 to H3.
+That reading did not cover the SPEF beyond its headers, the antenna figures
+against the layout, or the GDS beyond its layer extents, the notch, the
+labels and the macro placement.
 
 .. list-table::
    :header-rows: 1
@@ -323,3 +332,49 @@ It found no functional fault, and its one finding is the row S5.
        byte for byte, in the failing case and the forwarding, pending,
        buffer, reset and status cases; the faults ``ring_idle_buffered``
        (the old rule) and ``ring_pending_early`` make it fail
+   * - H1
+     - The LEF abstract blocked Metal1 to TopMetal1 over the whole L, so all
+       270 signal pins and the 64 TopMetal1 supply straps lay inside the
+       blockage of their own layer, and the view check required that
+       blockage. A chip router that honours a macro's blockage finds no
+       access point on the DAC pins from the notch, nor on any other pin.
+     - high, integration
+     - Each pin is cut out of the blockage on its own layer, grown by a
+       track pitch or the layer's widest spacing (0.60 um on Metal2 and
+       Metal3, 2.28 um on TopMetal1), with the block's wires inside a
+       cut-out given as second ports. The view check requires the blockage
+       except the cut-outs and fails on a blockage within spacing of a pin.
+     - ``make abstract-route`` (in ``make ci``): every signal pin routed in a
+       test chip and a TopVia2 on every strap, with no wire within spacing
+       of the blockage; the faults ``abstract_pins_blocked`` (release
+       1.3.1's blockage, which the router still crosses, so only the
+       clearance rule fails it) and ``abstract_notch_blocked`` make it fail
+       (``runs/abstract_route.rst``)
+   * - H2
+     - The package's only netlist was the timing and simulation netlist,
+       without supplies or physical cells, while the GDS holds 65,592
+       decap cells and 1,338 antenna diodes. A flat chip LVS against it
+       reports every decap and diode as extra devices and every supply
+       inside the block as open, and a chip that black-boxes the block was
+       not told its pin labels.
+     - medium, integration
+     - An LVS netlist (``uacr.cdl``) written from the routed database with
+       every cell that holds devices and every supply connection, the
+       kit's subcircuits referenced; the chapter Integration names the
+       netlist for each use and the black box's labels and layers.
+     - ``make lvs-netlist`` (in ``make ci``): the netlist against the
+       routed DEF, instance for instance and pin for pin; the faults
+       ``lvs_decap_left_out`` and ``sram_array_supply_open`` make it fail
+       (``runs/lvs_netlist.rst``)
+   * - H3
+     - The six models lay in one folder, all of cell ``uacr``, and
+       ``*slow_1p08V_125C.lib`` matched both the shift and the func model
+       of that corner, with the shift model first in order, so a func
+       session that links by corner took the shift mode's arcs.
+     - medium, integration
+     - Each mode's models and SDC in a folder of their own (``func/``,
+       ``shift/``) with names that give mode and corner; the chapter says
+       which to link in which chip mode.
+     - ``make handoff``: the manifest lists each model under its folder,
+       holds it equal to the view that the model check passed, and fails
+       on any file that it does not list
