@@ -9,14 +9,20 @@ inside, and two clocks, ``clk`` and ``ring_clk``.
 It holds the views of the routed layout, the sky130 reference netlist with
 its workload result, the DAC pin order, the scan chain order, the supply feed
 points and a manifest.
+The timing models and constraints of each mode lie in a folder of that
+mode, ``func/`` and ``shift/``, and every other file lies at the top of the
+package.
 The manifest gives each file's sha256 and size, the commit and state of the
 checkout, and the verdict and figures of the whole sign-off run that the
 files come from.
-The target fails if a file is missing or empty, if a timing model differs
-from the block (section Model check), if the DAC pins of the routed DEF differ
-from the chapter Interface, if the feed points or the reference match were
-made from other files, or if the sign-off report is missing or was made on
-other files than the package's.
+The target fails if a file is missing or empty, if a file is there that the
+manifest does not list, if a timing model differs from the block (section
+Model check), if the LVS netlist differs from the routed DEF (section
+Netlists), if the abstract's blockage or cut-outs are wrong (section
+Placement), if the DAC pins of the routed DEF differ from the chapter
+Interface, if the feed points or the reference match were made from other
+files, or if the sign-off report is missing or was made on other files than
+the package's.
 
 Figures below name the file they were read from.
 "Routed layout" means ``build/uacr/pnr/5_3_eco.def`` and its stage log
@@ -35,17 +41,25 @@ Views
      - made from
      - leaves out
    * - ``uacr.gds``
-     - the routed DEF, with every cell and SRAM taken from the kit's GDS
+     - the routed DEF, with every cell and SRAM taken from the kit's GDS,
+       and the boundary shape (189/4) drawn as the L
      - metal fill
    * - ``uacr.lef``
      - abstract of the routed layout, cut back to the L, with an OVERLAP
-       outline of the L and Metal1 to TopMetal1 blocked over all of it
-     - everything inside the block except the pins and the supply straps
+       outline of the L and Metal1 to TopMetal1 blocked over all of it but
+       the pins' cut-outs (section Placement); ``clk`` and ``ring_clk``
+       are ``USE CLOCK``
+     - everything inside the block except the pins, the supply straps and
+       the block's wires that lie in the cut-outs
    * - ``uacr.v``
-     - the routed netlist
-     - the fill and decap cells (``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``,
-       ``sg13g2_decap_4`` and ``_8``)
-   * - ``uacr_<corner>.lib``
+     - the routed netlist, for timing and gate-level simulation
+     - the supplies, and the fill and decap cells (``sg13g2_fill_1``,
+       ``_2``, ``_4`` and ``_8``, ``sg13g2_decap_4`` and ``_8``)
+   * - ``uacr.cdl``
+     - the LVS netlist of the routed layout (section Netlists)
+     - the fill cells, which hold no devices, and the kit's subcircuits,
+       which the chip's LVS deck reads from the kit
+   * - ``func/uacr_func_<corner>.lib``
      - the timing model of the func mode at one corner, written from the
        routed netlist with that corner's SPEF, the kit's cell and SRAM
        Liberty of that corner, propagated clocks and the func constraints
@@ -53,15 +67,17 @@ Views
      - the arcs of ``scan_en``, ``test_mode`` and ``scan_out``, which the
        mode holds constant, and path exceptions with ``-through`` or
        ``-to`` (the reset pins' bounds), so that those arcs may be too tight
-   * - ``uacr_shift_<corner>.lib``
+   * - ``shift/uacr_shift_<corner>.lib``
      - the timing model of the shift mode at one corner, written in the
        same way from the shift constraints
      - the arcs of ``test_mode``, which the mode holds high
    * - ``uacr_<corner>.spef``
      - one nominal extraction with the platform's rules, its capacitance
-       scaled by 1.12 (slow), 1.0 (typical) and 0.88 (fast)
+       scaled by 1.12 (slow), 1.0 (typical) and 0.88 (fast); these are not
+       extractions at RC corners, because the platform's rules hold one
+       nominal model only
      - any change of resistance between corners
-   * - ``uacr_func.sdc``, ``uacr_shift.sdc``
+   * - ``func/uacr_func.sdc``, ``shift/uacr_shift.sdc``
      - the constraints of each mode as applied to the routed layout, read
        back with the same slack
      - the Liberty model as a target, because the port delays refer to a
@@ -104,12 +120,57 @@ are not zero.
 On the routed layout all 290 output sets are equal, and 222 of them are not
 zero (``dac_match.txt`` of the package).
 
+Netlists
+~~~~~~~~
+
+The package holds two netlists of the routed block.
+``uacr.v`` is for timing and gate-level simulation.
+It has no supply connections and leaves out every cell without a signal
+pin.
+``uacr.cdl`` is for the chip's LVS.
+It holds every cell that contains devices with its VDD and VSS pins,
+including the 65,592 decap cells, the 1,338 antenna diodes and the 13 SRAMs,
+whose ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are on VDD, VDD and VSS.
+Only the fill cells (``sg13g2_fill_*``) are left out, because they hold no
+devices.
+Its subcircuit ``uacr`` has the 270 signal ports in byte order of their
+names, followed by VDD and VSS.
+Escaped names lose their backslashes and every ``$`` becomes ``_``, and an
+open pin is on a net of its own named ``_unconnected_<n>``.
+The cell and SRAM subcircuits are not in the file.
+Its header names the kit's CDL files under ``PDK_ROOT`` that the chip's LVS
+deck must read, and the deck must keep one copy of the helper subcircuits
+that every SRAM file repeats.
+
+``make lvs-netlist`` holds ``uacr.cdl`` to the routed DEF instance for
+instance and pin for pin, supplies included, and fails on any difference
+(``runs/lvs_netlist.rst``).
+The sign-off's ``lvs`` check holds the GDS to the same routed database.
+
+Where the chip treats the block as a black box in LVS, its pins are the
+labels of the GDS, on the pin (2) and text (25) datatypes of their layer.
+The signal pins are on Metal2 (layer 10, 103 pins on the south edge and the
+notch's south edge) and Metal3 (layer 30, 167 pins on the west edge and the
+notch's west edge).
+VDD and VSS are labelled once each on a TopMetal1 strap (layer 126), and
+their 64 straps are the abstract's supply pins.
+
 Timing models
 ~~~~~~~~~~~~~
 
-Each mode has a model of its own at each corner.
-The model writer puts one mode at one corner into a library, and the func
-models keep the names that the chip's scripts already read.
+Each mode has a model of its own at each corner, and each mode's models
+lie in that mode's folder beside its constraints.
+A chip session in functional operation links ``func/uacr_func_<corner>.lib``
+with ``func/uacr_func.sdc``, and a session of scan shift links
+``shift/uacr_shift_<corner>.lib`` with ``shift/uacr_shift.sdc``.
+No file name of one folder matches a pattern of corner alone in the other.
+Every model describes the cell ``uacr``, and the library inside a func model
+keeps the name of its view in ``build/uacr/views``
+(``uacr_<corner>``, as in release 1.3.1), which the chip does not need to
+link by.
+The cell's area is that of the L, 4,334,382 um2: the die area of
+5,779,176 um2 less the notch.
+The model writer puts one mode at one corner into a library.
 Liberty can hold both modes in one cell, under a ``mode_definition`` whose
 values select timing groups by a condition on ``test_mode``, but the writer
 does not make such a cell.
@@ -121,6 +182,13 @@ When the func and shift models of one corner are read into one session, the
 router's timer links ``uacr`` from the first library and takes only delays
 from the second, so the arcs that only the shift model has (those of
 ``scan_en`` and ``scan_out``) are lost.
+
+The models hold timing only, with no power or leakage groups and no supply
+pins.
+A chip's power analysis takes the block's figures of the sign-off run
+instead (``power`` check of ``report.json``): 109.4 mW on the sustained
+workload at the typical corner, of which 10.4 mW is in the clock network and
+0.069 mW is leakage, drawn from VDD and returned on VSS.
 
 The setup and hold checks of a model hold the block's derates of 5%.
 Its clock-to-output, input-to-output and clock tree arcs are nominal, as a
@@ -214,6 +282,30 @@ notch reaches them over short, straight wires.
 TopMetal2 is left to the chip over the whole block.
 The block has no shape on it.
 
+The LEF abstract blocks every layer from Metal1 to TopMetal1 over the L,
+except around the pins.
+Each pin is cut out of the blockage on its own layer only, grown by the
+larger of one track pitch and the widest spacing of that layer in the
+technology LEF, which gives 0.60 um on Metal2 and Metal3 and 2.28 um on
+TopMetal1.
+An edge pin's cut-out runs from the outline to 0.60 um beyond the pin's
+inner end, so the chip reaches the pin with a wire on the pin's own layer
+from outside the outline.
+No via onto a pin from the layer above is offered, since the other layers
+stay blocked over it.
+Each supply strap is free on TopMetal1 with 2.28 um around it, so a TopVia2
+from the chip's TopMetal2 can land anywhere along it.
+Where the block's own wiring lies inside a cut-out, as it does at 58 pins
+on Metal3 and 9 on Metal2 where a wire runs on the track between two pins,
+the shapes are given as a second port of the pin whose net they carry, and
+the chip keeps its spacing to them as to any pin.
+The chip's wires and vias must keep the layer's spacing from the remaining
+blockage.
+``make abstract-route`` places the abstract in a test chip, routes every
+signal pin from a chip pin or, for the DAC pins, from a buffer in the
+notch, lands a TopVia2 on every strap, and fails on any router violation,
+unrouted net, or wire within spacing of the blockage (``runs/abstract_route.rst``).
+
 The chip must keep a halo of 0.5 um around the outline on every layer from
 Metal1 to TopMetal1, except for the wires that meet the block's pins.
 The halo covers the widest spacing that the block's nearest shapes can ask
@@ -267,15 +359,18 @@ These crossings are the feed points of ``feed_points.toml``: 288 for VDD and
 272 for VSS.
 The package step makes them again from the routed DEF and fails if they
 differ from the committed file.
-The block's own share of the static IR drop is 3% of the supply on each
-rail, counted from ideal supplies at the feed points.
+The block was signed off against the specification's limit of 3% static
+IR drop on each rail, counted from ideal supplies at the feed points.
 The sign-off run measured 0.186% (2.23 mV) on VDD and 0.217% (2.60 mV) on
 VSS (``ir`` check of ``report.json``), with 109.4 mW on the sustained
 workload at the typical corner (``power`` check), which is about 91 mA at
 1.2 V.
-The chip's grid must bring every feed point within the chip's own drop budget
-and carry that current, and its TopMetal2 straps over the block must keep
-their positions, because the block's drop was computed for those points.
+The chip's drop from its bumps to the feed points adds to these figures, so
+the chip's budget for its own grid is its limit less the block's measured
+drop.
+The chip's grid must carry that current, and its TopMetal2 straps over the
+block must keep their positions, because the block's drop was computed for
+those points.
 
 Clocks
 ------
@@ -283,12 +378,17 @@ Clocks
 The Liberty views model each clock from its pin to the block's sinks as a
 clock tree path, whose earliest and latest values are given below with
 ``clk`` and ``ring_clk`` driven by an ``sg13g2_buf_4``.
-They are the ``clk`` and ``ring_clk`` tables of each ``uacr_<corner>.lib``,
+They are the ``clk`` and ``ring_clk`` tables of each func model,
 rise and fall, read at the larger transition that the static timing analyzer
 computes for that driver (``build/uacr/views/figures.txt``, which ``make
 views`` writes).
+Like a cell's arcs they are nominal, without derate.
 The mean arrival at the registers is that of the sign-off run (``clocks``
 check of ``report.json``), from which the port budgets count.
+It is a late arrival that includes the block's 5% derate and the port
+driver's delay.
+At the typical and fast corners it therefore exceeds the latest arrival of
+the Liberty table.
 
 .. list-table::
    :header-rows: 1
@@ -326,9 +426,14 @@ skew of 0.230 ns (the same report, from the routed layout's stage log, late
 arrival with the constraints' 5% derate and the port driver).
 
 The chip's clock tree must deliver ``clk`` to the block's pin earlier than to
-its own registers by the block's mean register arrival of the table, so
-that its registers at the transmit, frame and DAC ports see the same edge as
-the block's registers.
+its own registers by the block's register arrival, so that its registers at
+the transmit, frame and DAC ports see the same edge as the block's
+registers.
+The chip balances against the Liberty views' clock tree paths, with the
+derates that its own timing applies to them, because those are the arrivals
+that its timer reads.
+The sign-off means of the table are the reference of the block's port
+budgets, and are given so that a chip budget can be related to them.
 The DAC interface's divided clock must be balanced in the same way, because
 its registers take ``dac_data`` from the block's registers.
 ``ring_clk`` is balanced likewise against the ring's neighbouring nodes.
@@ -363,10 +468,14 @@ driver and load on the Liberty views.
      - func, shift
      - 0 to 20 ns
      - 0 to 20 ns
-   * - ``scan_*``
+   * - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
      - func
-     - 0 to 3.9 ns
-     - 0 to 3.9 ns
+     - 0 to 3.9 ns on ``clk``
+     - 0 to 3.9 ns on ``clk``
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - func
+     - 0 to 20 ns on ``ring_clk``
+     - 0 to 20 ns on ``ring_clk``
    * - ``scan_*``
      - shift
      - 0 to 10 ns
@@ -504,8 +613,8 @@ The reset pins' recovery and removal checks appear as setup and hold.
    :widths: 36 32 32
 
    * - ports
-     - ``uacr_<corner>.lib`` (func)
-     - ``uacr_shift_<corner>.lib``
+     - ``func/uacr_func_<corner>.lib``
+     - ``shift/uacr_shift_<corner>.lib``
    * - ``tx_valid``, ``tx_data``, ``frame_valid``, ``frame_data``,
        ``frame_last``, ``scan_in[0]`` to ``scan_in[7]``, ``rst_n``
      - setup and hold on ``clk``
@@ -534,7 +643,7 @@ The reset pins' recovery and removal checks appear as setup and hold.
 
 The setup and hold times of ``scan_en`` at the clock pins are given below
 for ideal edges at the pins, the larger of rise and fall (the first entry
-of each table of ``uacr_shift_<corner>.lib``).
+of each table of ``shift/uacr_shift_<corner>.lib``).
 They count from the clock pin, so they include the block's clock insertion
 delay, and the negative hold times are the delay of the ``scan_en`` tree
 beyond the clock's.
@@ -567,6 +676,11 @@ There are nine chains, from ``scan_in[n]`` to ``scan_out[n]``.
 ``scan_chains.tsv`` gives every flop of each chain by its position, where
 position 0 takes ``scan_in`` and the last position drives ``scan_out``
 (the routed layout's ``build/uacr/pnr/scan_chains.tsv``).
+Its instance names are written as in the DEF, where a bracket that belongs
+to the name is escaped with a backslash.
+In the netlist the same instance is an escaped identifier without those
+backslashes, so ``u_regfile.mb_rdata\[12\]$_DFF_P_`` of the table is
+``\u_regfile.mb_rdata[12]$_DFF_P_`` (followed by a space) in ``uacr.v``.
 
 .. list-table::
    :header-rows: 1
