@@ -6,6 +6,179 @@ Each release of ``uacr`` is a signed-off layout of the block on IHP SG13G2 at
 by set, and the package that chip integration receives from it
 (``make handoff``, chapter Integration).
 
+Release 1.3.2
+-------------
+
+Release 1.3.2 is release 1.3.1 with a hand-off package that a chip can
+route to, run LVS with and link by mode.
+The package of release 1.3.1 was read as a chip integrator reads it, and
+its three faults are the design review's rows H1 to H3.
+The RTL, constraints and flow up to the routed database are release 1.3's,
+so the layout is too: the routed DEF of the release run below equals, byte
+for byte, the one of a rebuild of release 1.3.1 (commit 757488a) in a clean
+folder on the same machine, whose sign-off figures equal release 1.3's to
+the last digit.
+The GDS differs from that rebuild's only in its boundary shape (``strmcmp``
+of the two files).
+Nothing seen at a port changed.
+Release 1.3.1 is what commit 757488a rebuilds.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - reason and result
+   * - LEF abstract (finding H1)
+     - every pin lay inside the blockage of its own layer, so a router
+       that honours a macro's blockage could reach none; each pin and
+       supply strap is now cut out on its own layer, grown by a track pitch
+       or the layer's widest spacing, the block's wires inside a cut-out
+       are second ports, and ``clk`` and ``ring_clk`` are ``USE CLOCK``;
+       the view check holds the blockage and the cut-outs
+   * - chip-level routing test (``make abstract-route``, in ``make ci``)
+     - the abstract in a test chip, every signal pin routed and a TopVia2
+       on every strap, with no router violation and no wire within spacing
+       of the blockage: ABSTRACT ROUTE PASS; release 1.3.1's abstract
+       fails it only on that clearance rule, since the router crosses its
+       blockage, and two faults make it fail (``runs/abstract_route.rst``)
+   * - LVS netlist (finding H2)
+     - ``uacr.cdl``, written from the routed database with every cell that
+       holds devices and every supply pin, decaps and antenna diodes
+       included, and held to the routed DEF by ``make lvs-netlist`` (in
+       ``make ci``), with two faults that make it fail
+       (``runs/lvs_netlist.rst``)
+   * - models by mode (finding H3)
+     - the func and shift models and SDC in folders of their own, with
+       names that give mode and corner, so that no corner pattern links
+       the other mode's model; the manifest lists them by folder and fails
+       on a file that it does not list
+   * - Liberty area
+     - the L's 4,334,382 um2 in place of the cells' area that the writer
+       gave (3,826,771 um2)
+   * - GDS boundary
+     - drawn as the L, not the bounding box; the sign-off's DRC and LVS
+       pass on it
+   * - chapter Integration
+     - the abstract's cut-out rule, the two netlists and the black box's
+       labels, which folder to link in which mode, the models' lack of
+       power data with the figures to use, the SPEF corners as scaled
+       nominal extractions, both scan budgets of the func mode, the basis
+       of each clock figure, the scan table's names, and the IR drop as
+       the block's own figure to which the chip's drop adds
+   * - design review rows H1 to H3
+     - the failing case, severity, fix and test of each
+   * - faults check
+     - four more faults, so it now plants sixteen
+
+What it holds
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - source
+   * - RTL
+     - commit f9584e6, release 1.3's RTL, unchanged
+   * - layout
+     - the flow of ``flow/``, ``constraints/`` and ``tools/`` as of commit
+       9124b18, built from a clean checkout at 8 threads; up to the routed
+       database it is release 1.3's flow, and its last change that moves
+       the layout is still commit 4726865; the GDS merge draws the
+       boundary as the L
+   * - sign-off run
+     - ``make signoff`` as one command in a fresh clone of commit 9124b18
+       with an empty ``build/``: it rebuilt everything, ran ``make ci`` in
+       about 670 s, and ``signoff run signoff/uacr.toml --release`` gave
+       SIGNOFF PASS, 31 checks passed, goals 6 of 6, faults 16 of 16 and
+       record 17 of 17, in 39 minutes in all; its routed DEF equals that of
+       a rebuild of release 1.3.1 byte for byte (``runs/signoff.rst``)
+   * - hand-off package
+     - ``make handoff`` in the same clone: 22 files and ``MANIFEST.tsv``,
+       599 MB, the models and SDC in ``func/`` and ``shift/`` and the LVS
+       netlist ``uacr.cdl`` among them, the manifest naming commit 9124b18
+       (clean checkout) and the sign-off verdict PASS
+
+Later commits change only documents and run records.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Every figure of release 1.3.1's table stands, from this release run: the
+record check found its figures equal to those of the record run of release
+1.3 (``runs/signoff.csv``).
+The kit's extra DRC rules were run apart on release 1.3's GDS
+(``runs/extra_drc.rst``), which differs from this one only in the boundary
+shape on layer 189/4, and no deck of the kit reads that layer (they read
+the boundary on 189/0).
+The package adds these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - target
+     - requirement
+     - release 1.3.2
+     - run
+   * - abstract that a chip can route to
+     - every signal pin and supply strap reachable
+     - 270 nets routed in a test chip, a TopVia2 on each of 64 straps, no
+       router violation, no wire within spacing of the blockage
+     - ``make abstract-route`` in the release run
+   * - LVS netlist
+     - the routed layout with its supplies
+     - 167,820 instances, 689,000 pins (335,653 supply pins) equal to the
+       routed DEF
+     - ``make lvs-netlist`` in the release run
+   * - timing models by mode
+     - no corner pattern links the other mode
+     - ``func/`` and ``shift/``, three corners each, every model within
+       4.3 ps of the block (10 ps allowed)
+     - ``make views`` in the release run
+   * - Liberty area
+     - the area of the L
+     - 4,334,382.058 um2 in all six models
+     - ``make views`` in the release run
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The open items of release 1.3.1 stand, with these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state in release 1.3.2
+   * - the abstract's pins, an LVS netlist, the models' folders and area,
+       the GDS boundary
+     - closed (findings H1 to H3 and the smaller points of the same
+       reading)
+   * - the slow and fast SPEF
+     - the nominal extraction with its capacitance scaled by 1.12 and 0.88
+       and its resistance unchanged, not extractions at RC corners, because
+       the platform's extraction rules hold one nominal model only
+   * - the chip-level routing test
+     - the router crosses the blockage of release 1.3.1's abstract, so the
+       test fails that abstract only on its own clearance rule; the
+       abstract offers no via onto a pin from the layer above, and the
+       test chip's wires are not checked for minimum area or antennas at
+       the pins
+   * - the LVS netlist against the layout
+     - held to the routed database, to which the sign-off holds the GDS;
+       the kit's LVS deck was not run on the GDS against the netlist, and
+       reading the kit's SRAM subcircuits is left to the chip's deck
+   * - the func models' library name
+     - the files in ``func/`` keep the library name of their view
+       (``uacr_<corner>``)
+
 Release 1.3.1
 -------------
 

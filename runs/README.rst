@@ -420,3 +420,15 @@ fix.
      -
      -
      - ``lvs_netlist.rst``
+   * - release 1.3.2: ``make signoff`` in a fresh clone, then ``make
+       handoff``
+     - f9584e6
+     - sign-off with the release bars, PASS (31 checks, goals 6 of 6,
+       faults 16 of 16, record 17 of 17)
+     - +0.157 (flow), +0.207 (sign-off)
+     - 0
+     - +0.062 (flow), +0.060 (sign-off)
+     - 180 tracks on 150 edges, reserve only
+     - 0
+     - 1.62
+     - ``signoff.rst``, ``ci.rst``

@@ -423,6 +423,63 @@ though their bytes differ.
 and ``MANIFEST.tsv`` in ``build/handoff`` (588 MB), the manifest naming
 commit d141b70 (clean) and this run's verdict.
 
+Release 1.3.2 run from a fresh clone
+------------------------------------
+
+Release 1.3.2 changes the hand-off package: the abstract's pin cut-outs,
+the LVS netlist, a folder for each mode's models, the models' area and the
+GDS boundary, with ``make abstract-route`` and ``make lvs-netlist`` in
+``make ci`` and four more faults.
+The flow up to the routed database is release 1.3's.
+A fresh clone of commit 9124b18, with an empty ``build/`` and the same lock,
+ran ``make signoff`` as one command at the pinned 8 threads, from 22:23:17
+to 23:02:11 (2,334 s, 39 minutes), and it exited 0.
+``make ci`` took about 670 s of it, to the end of ``make lvs-netlist``
+(``ci.rst``).
+The same command took 63 minutes at release 1.3.1 on an earlier session's
+machine, and a rebuild of release 1.3.1 on this one took 35 minutes.
+Its end:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1496 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       16 of 16 items passed, 47 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS uacr: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check found the recorded figures equal to those of the release
+1.3 record run (setup +0.20695 ns, hold +0.060028 ns, 109.36 mW, 64,568
+timed endpoints), and the faults check caught all sixteen planted faults,
+the two abstract and two LVS netlist faults among them.
+
+Release 1.3's release run and its build are no longer on this machine, so
+commit 757488a (release 1.3.1) was first rebuilt with ``make signoff`` in a
+clean folder here, which gave SIGNOFF PASS with the same recorded figures.
+The release clone's routed DEF equals that rebuild's byte for byte
+(``cmp``; sha256 cd7a6c29...), and its global-route overflow lines are
+the same.
+``strmcmp`` of the two GDS files finds one difference, the boundary shape
+on 189/4, a box of the die area in the rebuild and the L in the release.
+
+.. code-block:: text
+
+   ERROR: Polygons differ for layer 189/4 in cell uacr
+   Not in a but in b:
+     (0,0;0,2336040;1236960,2336040;1236960,1168020;2473920,1168020;2473920,0)
+   ERROR: Boxes differ for layer 189/4 in cell uacr
+   Not in b but in a:
+     (0,0;2473920,2336040)
+
+``make handoff`` then ran in the same clone and exited 0 in 32 s: 22 files
+and ``MANIFEST.tsv`` in ``build/handoff`` (599 MB), the models and SDC in
+``func/`` and ``shift/``, ``uacr.cdl`` among the files, the manifest naming
+commit 9124b18 (clean) and this run's verdict.
+``make abstract-route`` (ABSTRACT ROUTE PASS) and ``make lvs-netlist``
+(LVS NETLIST PASS, 689,000 pins) passed in the clone's ``make ci``, and the
+second again inside ``make handoff``.
+
 Release 1.2 against release 1.3
 -------------------------------
 
