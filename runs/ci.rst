@@ -185,3 +185,20 @@ an empty ``build/``, printed ``ci: passed`` after 818 s (18:07 to 18:21).
 A first attempt with the whole environment cleared stopped in the
 floorplan, because the flow's ``FLOW_HOME`` was unset; the CI machine sets
 it, as its earlier runs show.
+
+Release 1.3.2
+-------------
+
+``make ci`` gained the chip-level route of the abstract (``make
+abstract-route``, which writes the abstract first, about 5 s) and the LVS
+netlist with its check (``make lvs-netlist``, about 10 s).
+In the release run, a fresh clone of commit 9124b18 with an empty
+``build/``, the ``make ci`` part of ``make signoff`` ran from 22:23:17 to
+about 22:34:25 by the file times of its clone (about 670 s, 11 minutes), at
+8 threads, with no other build running on the machine.
+``.ci/run`` from a fresh clone of commit f273563, which changes only
+documents and run records after 9124b18, with an empty ``HOME`` and an
+empty ``build/``, printed ``ci: passed`` after 596 s (23:06:55 to
+23:16:51).
+The same targets took 818 to 933 s at release 1.3.1 on an earlier
+session's machine.
