@@ -180,6 +180,13 @@ says = "FAIL  lower bank pair MX, upper bank pair R0"
 needs = ["build/uacr/pnr/5_3_eco.def", "build/uacr/synth/uacr.v"]
 
 [[fault]]
+patch = "tests/faults/request_sync_chain_end.patch"
+build = "python3 tests/faults/damage.py chain-end build/uacr/pnr/5_3_eco.def --chains build/uacr/pnr/scan_chains.tsv --instance u_regfile.u_request_sync.first_q"
+command = "make -o build/uacr/pnr/5_3_eco.def check-floorplan"
+says = "ends on the synchronizer stage u_regfile.u_request_sync.first_q"
+needs = ["build/uacr/pnr/5_3_eco.def", "build/uacr/pnr/scan_chains.tsv", "build/uacr/synth/uacr.v"]
+
+[[fault]]
 patch = "tests/faults/spare_group_lost.patch"
 build = "python3 tests/faults/damage.py spare-group build/uacr/pnr/5_3_eco.def --added-after build/uacr/pnr/3_2_stitched.log"
 command = "make -o build/uacr/pnr/5_3_eco.def spare-report"

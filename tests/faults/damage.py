@@ -180,6 +180,73 @@ def spare_group(args):
           f"{pins} net pins and {dropped} nets")
 
 
+def split_net(statement):
+    """A DEF net statement as its name and pins, and the rest from the first option on."""
+    option = re.search(r"\s\+ ", statement)
+    return (statement, "") if not option else (statement[:option.start()], statement[option.start():])
+
+
+def chain_end(args):
+    with open(args.chains, encoding="utf-8") as handle:
+        header = handle.readline()
+        if header.split() != ["chain", "position", "clock", "instance"]:
+            sys.exit(f"{args.chains}: not a chain file")
+        rows = [line.rstrip("\n").split("\t") for line in handle]
+    chains = {}
+    for chain, position, clock, instance in rows:
+        chains.setdefault(int(chain), []).append((int(position), clock, instance))
+    found = [(chain, index) for chain, members in chains.items() for index, (_, _, instance) in enumerate(sorted(members))
+             if unescaped(instance) == args.instance or unescaped(instance).startswith(args.instance + "$")]
+    if len(found) != 1:
+        sys.exit(f"{args.chains}: {len(found)} chain members named {args.instance}")
+    chain, index = found[0]
+    members = [instance for _, _, instance in sorted(chains[chain])]
+    if index == len(members) - 1:
+        sys.exit(f"{members[index]} already ends chain {chain}")
+    flop, following, last = members[index], members[index + 1], members[-1]
+
+    # the nets of the DEF by their pins
+    text = read(args.def_file)
+    section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        sys.exit(f"{args.def_file}: no nets")
+    statements = section.group(1).split(";\n")
+    owner = {}
+    for number, statement in enumerate(statements):
+        for component, pin in re.findall(r"\( (\S+) (\S+) \)", split_net(statement)[0]):
+            owner[(component, pin)] = number
+
+    def net_of(component, pin):
+        if (component, pin) not in owner:
+            sys.exit(f"{args.def_file}: {component} {pin} is on no net")
+        return owner[(component, pin)]
+
+    gate = f"scan_out_gate_{chain}"
+    moves = [((following, "SCD"), net_of(flop, "SCD")),
+             ((flop, "SCD"), net_of(gate, "A")),
+             ((gate, "A"), net_of(flop, "Q"))]
+    for terminal, target in moves:
+        source = net_of(*terminal)
+        written = f"( {terminal[0]} {terminal[1]} )"
+        head, rest = split_net(statements[source])
+        if written not in head:
+            sys.exit(f"{args.def_file}: {written} not found as written")
+        statements[source] = head.replace(" " + written, "", 1) + rest
+        head, rest = split_net(statements[target])
+        statements[target] = head + " " + written + rest
+        owner[terminal] = target
+    write(args.def_file, text[:section.start(1)] + ";\n".join(statements) + text[section.end(1):])
+
+    members = members[:index] + members[index + 1:] + [flop]
+    lines = [header.rstrip("\n")]
+    for other in sorted(chains):
+        names = members if other == chain else [instance for _, _, instance in sorted(chains[other])]
+        clock = chains[other][0][1]
+        lines += [f"{other}\t{position}\t{clock}\t{name}" for position, name in enumerate(names)]
+    write(args.chains, "\n".join(lines) + "\n")
+    print(f"{flop} moved from position {index} to the end of chain {chain}, after {last}")
+
+
 # dac tables
 
 def dac_register(args):
@@ -327,6 +394,12 @@ def main():
     command.add_argument("--added-after", metavar="LOG",
                          help="global placement log; every group numbered from its planned count goes")
     command.set_defaults(run=spare_group)
+
+    command = commands.add_parser("chain-end", help="move a flop to the end of its scan chain, in a DEF and its chain file")
+    command.add_argument("def_file")
+    command.add_argument("--chains", required=True)
+    command.add_argument("--instance", required=True, help="register name, with or without the mapped suffix")
+    command.set_defaults(run=chain_end)
 
     command = commands.add_parser("dac-register", help="move the register of a dac port in the dac tables")
     command.add_argument("tables", nargs="+")
