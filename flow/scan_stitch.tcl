@@ -38,8 +38,9 @@ proc clock_root {net} {
   return ""
 }
 
-# A first synchronizer stage takes its data from a port, a constant or a
-# register of another clock. It must not end a chain.
+# A first synchronizer stage is known by its name, or by a D input that comes,
+# through buffers and inverters, from a port, a constant or a register of
+# another clock. It must not end a chain.
 proc first_stage {flop domain} {
   global scan_masters first_stage_patterns
   foreach pattern $first_stage_patterns {
@@ -48,15 +49,22 @@ proc first_stage {flop domain} {
     }
   }
   set net [[$flop findITerm D] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    return 1
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master] \
+        && ![string match sg13g2_dlygate* $master]} {
+      break
+    }
+    set net [[$source findITerm A] getNet]
   }
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    return 1
-  }
-  set source [$driver getInst]
-  set master [[$source getMaster] getName]
   if {[string match sg13g2_tie* $master]} {
     return 1
   }
@@ -93,6 +101,22 @@ foreach clock [dict keys $flops_of_clock] {
     error "flops on $clock have no scan chain"
   }
 }
+
+set named 0
+dict for {clock flops} $flops_of_clock {
+  foreach flop $flops {
+    foreach pattern $first_stage_patterns {
+      if {[string match $pattern [$flop getName]]} {
+        incr named
+        break
+      }
+    }
+  }
+}
+if {$named == 0} {
+  error "no flop matches the first stage patterns $first_stage_patterns"
+}
+puts "synchronizer first stages by name: $named"
 
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set gate_master [$db findMaster $scan_out_gate]

@@ -160,7 +160,7 @@ set tie_fanout       8
 
 # scan
 set scan_clocks {clk 8 ring_clk 1}
-set first_stage_patterns {*_sync.s1* *_rst.s1*}
+set first_stage_patterns {*.first_q *.first_q$*}
 set scan_twins {
   sg13g2_dfrbp_1   sg13g2_sdfrbp_1
   sg13g2_dfrbp_2   sg13g2_sdfrbp_2

@@ -157,8 +157,7 @@ def covers(outer, inner):
 
 
 def matches(name, patterns):
-    return any(re.fullmatch(pattern.replace("*", ".*").replace("[", r"\[").replace("]", r"\]"), name)
-               for pattern in patterns)
+    return any(re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), name) for pattern in patterns)
 
 
 def main():
@@ -480,6 +479,9 @@ def check_chains(path, design, masters, settings, checker):
             net = terminal_net.get((source[0], "A"))
         return net, inverted
 
+    named = [name for name in flops if matches(name, patterns)]
+    check(named, f"{len(named)} synchronizer first stages named by {' '.join(patterns)}")
+
     enable = {net for net, inverted in forward(terminal_net.get(("PIN", "scan_en"))).items() if not inverted}
     stray = [name for name in chained if terminal_net.get((name, "SCE")) not in enable]
     check(not stray, f"scan_en reaches every scan enable, through a tree of {len(enable) - 1} nets"
@@ -504,7 +506,7 @@ def check_chains(path, design, masters, settings, checker):
         last = members[-1][2]
         if matches(last, patterns):
             problems.append(f"ends on the synchronizer stage {last}")
-        data = terminal_net.get((last, "D"))
+        data, _ = backward(terminal_net.get((last, "D")))
         source = driver.get(data)
         if data is None or source is None or design["components"][source[0]]["master"].startswith("sg13g2_tie") \
                 or (source[0] in flops and clock_root(terminal_net.get((source[0], "CLK"))) != clock_root(terminal_net.get((last, "CLK")))):
