@@ -21,7 +21,7 @@ Clocks
      - 50 ps
    * - ``ring_clk``
      - ``ring_clk``
-     - 50 ns (20 MHz)
+     - 50 ns (20 MHz), up to 1 us
      - 40 ns
      - 1 ns
      - 50 ps

@@ -198,7 +198,7 @@ labels and the macro placement.
        reset, was a condition that node cannot know to keep.
      - high
      - After its ring reset the node decodes nothing until it has seen five
-       consecutive idle bytes (chapter Interface, Ring resynchronization).
+       consecutive bytes of 0x00 (chapter Interface, Ring resynchronization).
      - bench run ``commit_reset``, ring part
    * - N1
      - Forwarding a cut packet's tail during resynchronization moved the
@@ -222,8 +222,8 @@ labels and the macro placement.
        with one idle byte between packets, and the stated host condition
        could not be kept; five zero bytes already fix the framing.
      - medium
-     - The node synchronizes after five idle bytes, and the host sends at
-       least five idle bytes after a response time-out.
+     - The node synchronizes after five consecutive bytes of 0x00, and the
+       host sends at least five bytes of 0x00 after a response time-out.
      - bench run ``commit_reset``, ring part: a request right after exactly five idle
        bytes, served in the first allowed cycle
    * - N4

@@ -564,7 +564,7 @@ A reset of one domain alone leaves the other working.
        had already taken is completed.
        The core keeps running, and the output sets are not disturbed.
      - After the release the node decodes nothing and sends idle bytes
-       until it has seen five consecutive idle bytes on ``ring_in``.
+       until it has seen five consecutive bytes of 0x00 on ``ring_in``.
        The first request that it serves has its header in the sixth byte
        that it samples, counted from the third ``ring_clk`` rising edge
        after ``ring_rst_n`` rises (the first, in ``test_mode``).

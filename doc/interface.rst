@@ -41,7 +41,8 @@ Ports
      - in
      - 1
      -
-     - ring clock, 20 MHz, asynchronous to ``clk``
+     - ring clock, 20 MHz at most (period 50 ns to 1 us), asynchronous to
+       ``clk``
    * - ``ring_rst_n``
      - in
      - 1
@@ -346,6 +347,8 @@ taken into the holding register and ``tx_ready`` falls at that same edge
 (edge 11 included), so a
 source that keeps ``tx_valid`` high never has a second sample taken before the
 first has left.
+A source may lower ``tx_valid`` and change ``tx_data`` before the transfer;
+the values at the accepting edge are taken.
 In the write slot (phase 10) the held sample is passed to the delay line and
 ``tx_ready`` rises again at the end of that cycle (it is high from edge 11).
 If nothing is held in the write slot, zero is written in its place, the
@@ -417,9 +420,15 @@ A group is written in the first free slot s (phase 256 to 263) for which its
 last word was taken at edge s - 3 or earlier.
 At most four groups are written in a period, because the FIFO's space is freed
 only at the end of phase 263.
-``frame_ready`` falls at the edge that takes the last word of a good frame and
-stays low until phase 0 after that frame has been swapped in, because the idle
-half is then full.
+``frame_ready`` is a register.
+It falls at the edge that takes the sixteenth word held in the FIFO or the
+last word of a good frame.
+It rises at the end of phase 263 once the FIFO has space and every good frame
+that it has taken has been swapped in, so a word offered while the FIFO is
+full is taken at the end of phase 0 at the earliest.
+A source may lower ``frame_valid`` and change ``frame_data`` and
+``frame_last`` before the transfer; the values at the accepting edge are
+taken.
 
 .. list-table::
    :header-rows: 1
@@ -438,6 +447,10 @@ half is then full.
      - ``FRAME_LATE`` is set, and the active frame stays in use with its gains
        held at their last values (see Function, lane) until a complete frame
        is swapped in at a later boundary
+
+The complete groups of a dropped frame are still written into the idle half
+and free their space at the end of phase 263; the words of its unfinished
+group are discarded at once.
 
 Frame boundary
 ~~~~~~~~~~~~~~
@@ -664,8 +677,10 @@ the acknowledge low.
 
 A write request is carried out in the core within one ``ring_clk`` cycle and
 six ``clk`` cycles after the ``ring_clk`` edge that samples its last byte from
-``ring_in``, unless the core is busy with the earlier commit (see
-PATH_COMMIT) or in reset.
+``ring_in``, unless it is a ``PATH_COMMIT`` write held behind an armed load,
+or the core is in reset or its fill (see Core reset).
+A request that reaches the core while it still completes such a write, whose
+request a ring reset withdrew, is served once that write is done.
 
 Registers
 ---------
@@ -673,6 +688,7 @@ Registers
 All registers are 32 bits wide, in the core clock domain.
 Reads of unlisted addresses return zero with status done, and writes to them
 are ignored.
+Bits outside a register's field are ignored on write and read as zero.
 W1C bits are cleared by writing 1.
 
 .. list-table::
@@ -743,9 +759,9 @@ W1C bits are cleared by writing 1.
        [3] ``FRAME_LATE`` (sticky, W1C); [8] commit pending (RO)
    * - 0x11
      - ``UNDERRUN_COUNT``
-     - RO
+     - RO, any write clears
      - 0
-     - [15:0] write slots filled with zero, saturating; any write clears it
+     - [15:0] write slots filled with zero, saturating
    * - 0x12
      - ``DELAY_LIMIT``
      - W1C
@@ -769,18 +785,44 @@ W1C bits are cleared by writing 1.
      - 0
      - [15:0] frames swapped in since reset, modulo 2^16
 
+A register that is sampled at a phase gives the value that it holds in that
+cycle, and a write carried out in cycle c shows from edge c+1.
 ``SCALE`` and the channel map are sampled at phase 0 of period m for output
 set m.
-A write of ``PATH_COMMIT`` with a non-zero value arms a load of the selected
-fields from ``PATH_SEL``, ``PATH_DELAY``, ``PATH_RATE`` and ``PATH_STEP`` as
-they are at that write.
+A write of ``PATH_COMMIT`` with any of bits 0 to 2 set arms a load of the
+selected fields from ``PATH_SEL``, ``PATH_DELAY``, ``PATH_RATE`` and
+``PATH_STEP`` as they are at that write; a write with none of them set arms
+nothing.
 The tracker takes an armed load at the start of its next update pass (phase
 128) and applies it when the pass reaches the path, so a commit written before
 phase 128 of period m takes effect from output set m+1, and one written later
 from output set m+2.
 While a load is armed or being applied, ``STATUS[8]`` is high and a further
-write of ``PATH_COMMIT`` is not acknowledged until the load has been applied,
-so no commit is lost.
+write of ``PATH_COMMIT``, of any value, is not acknowledged until the load has
+been applied, so no commit is lost.
+
+Hardware events reach the registers at these cycles, where j is the Farrow
+slot of path p, that is p = 8 x (j mod 4) + j div 4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - register
+     - loaded
+   * - ``TX_UNDERRUN``, ``UNDERRUN_COUNT``
+     - at the end of phase 11 of the period whose write slot found nothing
+       held
+   * - ``FRAME_SHORT``, ``FRAME_LONG``
+     - at the edge after the one that takes the word in fault
+   * - ``FRAME_LATE``, ``FRAME_COUNT``
+     - at the end of phase 0 of the period after the boundary
+   * - ``DELAY_LIMIT`` and ``RATE_LIMIT`` bit p
+     - at the end of phase 134 + 4j of the update pass
+   * - ``STATUS[8]``
+     - set at the end of the cycle in which the ``PATH_COMMIT`` write is
+       carried out, and cleared at the end of phase 136 + 4j of the pass
+       that applies the load
 
 Requests that meet
 ------------------
@@ -818,6 +860,9 @@ Resets
 
 Each domain has its own active-low reset, asserted asynchronously and
 released through a two-flop synchronizer.
+Each reset must be held low for at least 5 ns, which covers the kit's
+minimum pulse width on a flop's clear pin at the slowest edge that the pin
+accepts (4.14 ns at the slow corner); it acts without a clock edge.
 In ``test_mode`` the synchronizers are bypassed and the pins drive the resets
 directly.
 
@@ -835,8 +880,9 @@ A core reset therefore clears paths, frames, status and configuration, and the
 host loads them again.
 The ring keeps working: a request that reaches the core while it is in reset,
 filling, or within the reset's own hold time is answered with status 0x01.
-The core-reset status that the ring side sees stays asserted until the fill
-ends, which is longer than three ring periods.
+The core-reset status that the ring side sees rises as ``rst_n`` falls,
+without a clock edge, and falls at the end of phase 0 of period 0, more than
+three ring periods after ``rst_n`` rises.
 
 Ring reset
 ~~~~~~~~~~
