@@ -166,6 +166,12 @@ Scan flops replace every flop after the floorplan, and the chains are
 stitched by placement after the first global placement.
 There are eight chains on ``clk`` and one on ``ring_clk``, one clock domain to
 a chain, and no chain ends on the first stage of a synchronizer.
+The stitcher and ``make check-floorplan`` know such a flop by its name
+(``first_q`` of a synchronizer wrapper) or by a data input that comes,
+through buffers and inverters alone, from a port, a constant or a register
+of the other clock.
+By that rule the input registers of ``frame_data`` and ``ring_in`` and the
+core's copy of the mailbox bundle stay off the chain ends as well.
 Clock gates take ``scan_en`` as their test enable, so every gated register
 shifts.
 

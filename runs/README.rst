@@ -432,3 +432,28 @@ fix.
      - 0
      - 1.62
      - ``signoff.rst``, ``ci.rst``
+   * - synchronizer first stages at chain ends: the fault on the 769a20e
+       build before and after the fix, and the fixed stitcher on its
+       global placement
+     - f9584e6
+     - faults check, 13 of 14 before and 14 of 14 after; chain list
+       unchanged
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``scan_chain_ends.rst``
+   * - release 1.3.3: ``make signoff`` in a fresh clone, then ``make
+       handoff``
+     - f9584e6
+     - sign-off with the release bars, PASS (31 checks, goals 6 of 6,
+       faults 17 of 17, record 17 of 17)
+     - +0.157 (flow), +0.207 (sign-off)
+     - 0
+     - +0.062 (flow), +0.060 (sign-off)
+     - 180 tracks on 150 edges, reserve only
+     - 0
+     - 1.62
+     - ``signoff.rst``, ``ci.rst``

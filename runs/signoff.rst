@@ -423,6 +423,43 @@ though their bytes differ.
 and ``MANIFEST.tsv`` in ``build/handoff`` (588 MB), the manifest naming
 commit d141b70 (clean) and this run's verdict.
 
+Release 1.3.3 run from a fresh clone
+------------------------------------
+
+Release 1.3.3 changes how the stitcher and ``make check-floorplan`` find a
+synchronizer's first stage, and adds one fault (``scan_chain_ends.rst``).
+This machine had none of the earlier builds, so commit 769a20e (release
+1.3.2's documents) was first rebuilt with ``make signoff`` in a clean
+folder: SIGNOFF PASS with the recorded figures, and a routed DEF of sha256
+cd7a6c29..., release 1.3.2's.
+A fresh clone of commit 52d5acc, with an empty ``build/`` and the same
+lock, then ran ``make signoff`` as one command at the pinned 8 threads, from
+10:42:04 to 11:23:07 (41 minutes), and it exited 0.
+Its end:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1587 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       17 of 17 items passed, 55 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS uacr: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check found the figures equal to the record (setup +0.20695 ns,
+hold +0.060028 ns, 109.36 mW, 64,568 timed endpoints), and the faults check
+caught all seventeen planted faults, the new ``request_sync_chain_end``
+among them.
+The stitch stage was redone, since its script and settings changed, and
+named 19 first stages.
+The chain list that it wrote and the routed DEF equal those of the 769a20e
+rebuild byte for byte (``cmp``; DEF sha256 cd7a6c29...), and ``strmcmp``
+finds the two GDS files equal.
+``make handoff`` then ran in the same clone and exited 0 in 24 s: 22 files
+and ``MANIFEST.tsv`` (599 MB), the manifest naming commit 52d5acc (clean)
+and this run's verdict, and the package's ``scan_chains.tsv`` is release
+1.3.2's.
+
 Release 1.3.2 run from a fresh clone
 ------------------------------------
 
