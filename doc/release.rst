@@ -6,6 +6,95 @@ Each release of ``uacr`` is a signed-off layout of the block on IHP SG13G2 at
 by set, and the package that chip integration receives from it
 (``make handoff``, chapter Integration).
 
+Release 1.3.3
+-------------
+
+Release 1.3.3 is release 1.3.2 with the scan chain rule held as the
+clocking chapter states it, and with the interface chapter's rules stated
+in full.
+The stitcher and ``make check-floorplan`` looked for synchronizer first
+stages under names that no instance has, and their structural test stopped
+at the cell that drives D, so the first stages of the mailbox
+synchronizers, which take their data through an inverter, could have ended
+a chain unseen.
+Both now find every first stage by its name and by a data input traced
+through buffers and inverters (``runs/scan_chain_ends.rst``).
+The released chains ended on none of them, so the chain list, the routed
+DEF and the GDS are release 1.3.2's.
+Nothing seen at a port changed.
+Release 1.3.2 is what commit 769a20e rebuilds.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - reason and result
+   * - first stages in the stitcher and the chain check
+     - the name patterns match the ``first_q`` of all 19 synchronizer
+       wrappers, D is traced back through buffers, inverters and delay
+       cells to a port, a constant or a register of the other clock, and
+       both scripts fail if the patterns match no flop; 132 flops are kept
+       off the chain ends, and none ended one in release 1.3.2
+   * - faults check
+     - one more fault, so it now plants seventeen: the request
+       synchronizer's first stage at the end of its chain, which the
+       earlier check passed and the new one fails
+   * - chapter Interface
+     - ``PATH_COMMIT`` arms a load only with one of bits 0 to 2 set,
+       resynchronization counts bytes of 0x00 in every chapter,
+       ``UNDERRUN_COUNT`` is read-only and cleared by any write, and the
+       rules that were not written: the ring clock's range, offers that
+       change before a transfer, bits outside a field, the cycle at which
+       each hardware event reaches its register, the sampling of a
+       register, the edges of the core-reset status seen by the ring,
+       ``frame_ready`` as a register, the words of a dropped frame, the
+       requests that wait, and the shortest reset pulse (5 ns)
+
+What it holds
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - source
+   * - RTL
+     - commit f9584e6, release 1.3's RTL, unchanged
+   * - layout
+     - the flow of ``flow/``, ``constraints/`` and ``tools/`` as of commit
+       52d5acc, built from a clean checkout at 8 threads; its routed DEF
+       equals release 1.3.2's byte for byte
+   * - sign-off run
+     - ``make signoff`` as one command in a fresh clone of commit 52d5acc
+       with an empty ``build/``: ``signoff run signoff/uacr.toml
+       --release`` gave SIGNOFF PASS, 31 checks passed, goals 6 of 6,
+       faults 17 of 17 and record 17 of 17, in 41 minutes in all
+       (``runs/signoff.rst``)
+   * - hand-off package
+     - ``make handoff`` in the same clone: 22 files and ``MANIFEST.tsv``,
+       599 MB, the manifest naming commit 52d5acc (clean checkout) and the
+       sign-off verdict PASS; its scan chain list is release 1.3.2's
+
+Later commits change only documents and run records.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Every figure of release 1.3.2 stands, from this release run: the record
+check found its figures equal to the record.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The open items of release 1.3.2 stand.
+No script or patch of an ECO or metal change was made unneeded by this
+release, since its layout is release 1.3.2's.
+
 Release 1.3.2
 -------------
 
