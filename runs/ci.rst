@@ -202,3 +202,16 @@ empty ``build/``, printed ``ci: passed`` after 596 s (23:06:55 to
 23:16:51).
 The same targets took 818 to 933 s at release 1.3.1 on an earlier
 session's machine.
+
+Release 1.3.3
+-------------
+
+``make ci`` has the same targets; the stitch stage's first-stage test and
+the chain check's count of named first stages add no measurable time.
+In the release run, a fresh clone of commit 52d5acc with an empty
+``build/``, the ``make ci`` part of ``make signoff`` ran from 10:42:04 to
+about 10:53:51 by the file times of its clone (about 707 s), at 8 threads.
+``.ci/run`` from a fresh clone of commit 05658b0, which changes only
+documents and run records after 52d5acc, with an empty ``HOME`` and an
+empty ``build/``, printed ``ci: passed`` after 395 s (14:26:26 to 14:33:01),
+with no other build running on the machine.
