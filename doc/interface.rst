@@ -448,9 +448,10 @@ taken.
        held at their last values (see Function, lane) until a complete frame
        is swapped in at a later boundary
 
-The complete groups of a dropped frame are still written into the idle half
-and free their space at the end of phase 263; the words of its unfinished
-group are discarded at once.
+The complete groups of a dropped frame that come before the word in fault
+are still written into the idle half and free their space at the end of
+phase 263; the word in fault (an early ``frame_last``, or a last word without
+it) and the other words of its group are discarded at once.
 
 Frame boundary
 ~~~~~~~~~~~~~~
